@@ -277,7 +277,7 @@ A symbol without data REs (a DMRS symbol without data, say) is delivered as one 
    * - ``cw_codeword_first``, ``cw_codeword_last``
      - ``cw_first`` and ``cw_last`` of the symbol's descriptor, on every beat of the symbol
 
-Throughput and latency. With ``cw_ready`` high the block takes a beat in every cycle, eight REs a cycle (9.8 GRE/s). ``eq_ready`` falls only when the lane banks or the block's symbol records are short of space. The latency from the cycle in which a symbol's last beat is taken at the equalizer port to the first cycle in which the beat with its last LLR is offered at the codeword port is at most 22 cycles, with ``cw_ready`` high and no bank conflict, for every symbol. The lane banks hold 2,048 REs each, 16,384 in all.
+Throughput and latency. With ``cw_ready`` high the block takes a beat in every cycle, eight REs a cycle (9.8 GRE/s). ``eq_ready`` falls when the lane banks or the block's symbol records are short of space, for the copy of an apply and while start states are loaded after ``rst_n``. The latency from the cycle in which a symbol's last beat is taken at the equalizer port to the first cycle in which the beat with its last LLR is offered at the codeword port is at most 22 cycles, with ``cw_ready`` high and no bank conflict, for every symbol taken while no apply is pending. A codeword's first symbol taken while an apply is pending can wait up to 64 more cycles for its start states. The lane banks hold 2,048 REs each, 16,384 in all.
 
 Control ring
 ------------
@@ -411,7 +411,7 @@ The request crosses by a four-phase handshake through two-stage synchronizers. O
 - the profiles, if bit 8 is set, become active at once, so the next symbol uses them,
 - each masked context's c_init, Qm and Nl go into the context's pending copy.
 
-The copy can therefore finish only after the symbol in progress has ended at the equalizer port. It then raises the acknowledge, and ``apply_pending`` clears once the request and the acknowledge are both low again. The scrambling-state unit loads each lane's start state for every masked context, one lane a cycle. A context's pending copy becomes active with the context's next symbol that has ``cw_first``, together with the new start states, so a codeword always finishes with the settings it started with. If the lane loads of that context are not finished when such a symbol reaches the tagger, the tagger waits for them, at most 64 cycles.
+The copy can therefore finish only after the symbol in progress has ended at the equalizer port. The scrambling-state unit then loads each lane's start state for every masked context, one lane a cycle. The ``clk`` side raises the acknowledge once the copy is made and these loads are done, and ``apply_pending`` clears once the request and the acknowledge are both low again. A context's pending copy becomes active with the context's next symbol that has ``cw_first``, together with the new start states, so a codeword always finishes with the settings it started with. If the lane loads of that context are not finished when such a symbol reaches the tagger, the tagger waits for them, at most 64 cycles.
 
 A codeword whose first beat is taken after ``apply_pending`` has read zero uses the new settings. One taken while the apply is pending may use either, and one taken before ``APPLY`` was written uses the old. Two applies to one context before its next codeword leave the later one.
 
@@ -438,7 +438,7 @@ Contention
    * - requests that meet
      - outcome
    * - a read and a write of one lane SRAM in a cycle
-     - the read goes first, the write waits in a two-entry queue and the conflict counter counts the cycle
+     - the read goes first and the write waits in a two-entry queue, unless the queue is full, when the write goes first; the conflict counter counts each cycle a queued word waits
    * - an apply and a symbol in progress
      - the copy waits for the symbol boundary, and pending settings wait for the context's next codeword
    * - an apply and a codeword start of a context whose lanes are still being loaded
@@ -535,7 +535,7 @@ RE bus. In each cycle the tagger sends a lane at most one RE (``re_valid``). Wit
 
 Start states. A load in cycle T sets the start state of ``gold_context`` for every restart that arrives at the lane's ``re_`` pins in cycle T + 1 or later, and for none that arrives earlier. The generator state of a restarted context is the start state, and each RE of the context then takes the LLR signs from the state's first Qm values of c and moves the state 8 x Qm places on.
 
-Bank. The lane packs two REs a word and writes the words in order into its bank of four 256 x 128 SRAMs, word w in SRAM w mod 4 at row w div 4, 1,024 words in all. An end-of-symbol marker writes a held half word at once. A read and a write of one SRAM in one cycle is a bank conflict: the read goes first and the write waits in a two-entry queue.
+Bank. The lane packs two REs a word and writes the words in order into its bank of four 256 x 128 SRAMs, word w in SRAM w mod 4 at row w div 4, 1,024 words in all. An end-of-symbol marker writes a held half word at once. A read and a write of one SRAM in one cycle is a bank conflict: the read goes first and the write waits in a two-entry queue. When the queue is full the write goes first and the read waits, so that no word is lost.
 
 .. list-table:: Bank word
    :header-rows: 1
@@ -547,7 +547,7 @@ Bank. The lane packs two REs a word and writes the words in order into its bank 
    * - 60
      - the earlier RE is valid
    * - 61
-     - the earlier RE is the lane's last of its symbol
+     - the earlier RE came with the symbol's end marker, or was written alone by it
    * - 63:62
      - zero
    * - 127:64

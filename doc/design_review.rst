@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before the RTL by working concrete cases through it. Findings R1 to R13 come from the review of the architecture plan, and S1 to S6 from the second review. Each fix stands in :doc:`specification` or :doc:`interface`. Testbench runs are named by their plusarg and flow runs by their report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A negative LLR saturated to -32 keeps its sign under a Gold bit of one, since -(-32) is -32 in 6 bits. At high SINR about a quarter of the LLRs reach LDPC at full confidence with the wrong sign.
+     - serious
+     - Saturation to the symmetric range -31 to +31.
+     - ``+test=saturation``
+   * - R2
+     - A lane holds the first half of a word until its next RE, which belongs to the next symbol. A 100-RE symbol leaves positions 96 to 98 waiting, for thousands of cycles or at the end of traffic for good.
+     - serious
+     - End-of-symbol marker to every lane with a symbol's last beat. The lane writes a held half word at once.
+     - ``+test=latency`` (RE counts not a multiple of 16, then idle)
+   * - R3
+     - Codewords of an aggregate interleave symbol by symbol (8 carriers of 66 PRBs, 2 layers). One Gold state and one position count give carrier A the state left by carrier H.
+     - serious
+     - Eight codeword contexts. Position count, generator states and settings are kept per context, and the output carries ``cw_context``.
+     - ``+test=workload`` (8 interleaved carriers)
+   * - R4
+     - A generator load timed against a codeword's first RE either catches the tail of the previous codeword after a long stall, or holds the first beat up to 8 cycles and breaks the latency of a one-PRB first symbol.
+     - serious
+     - Start states are computed and loaded when a context is applied. A lane restarts in order with its RE stream (see S4 for a codeword that follows an apply closely).
+     - ``+test=stalls`` (back-to-back codewords after a 3,000-cycle ``cw_ready`` stall), ``+test=latency`` (one-PRB first symbol)
+   * - R5
+     - A CSI-RS at density 0.5 occupies two subcarriers of even PRBs only. One 12-bit mask for every PRB drops data REs or counts holes as data, and every later position is wrong.
+     - serious
+     - Separate even and odd masks per profile. The descriptor gives the PRB parity of each RB a beat touches (S3).
+     - ``+test=modes`` (density-0.5 CSI-RS)
+   * - R6
+     - Under interleaved VRB-to-PRB mapping (bundle size 2, 24 PRBs), PRBs 2 and 3 carry codeword symbols 48 to 71, but counting in frequency order numbers them 24 to 47.
+     - serious
+     - Ingress in increasing VRB order. The plan's claim that no beat crosses a bundle did not hold (S3).
+     - ``+test=modes`` (interleaved mapping)
+   * - R7
+     - The apply toggle had its two ends reset apart. ``ring_rst_n`` alone after an odd number of applies starts a false apply of reset values, and after an even number a real one is lost.
+     - serious
+     - Four-phase handshake in which only a rising request starts an apply and no reset does. ``rst_n`` alone sets ``config_lost``.
+     - ``+test=reset_main``, ``+test=reset_ring`` (after odd and even numbers of applies), ``+test=apply`` (apply during a long stall)
+   * - R8
+     - A synchronous reset does not reach flops behind a closed clock gate. A bank pointer keeps a random value after a reset without traffic, and stale words come out.
+     - serious
+     - The clock gate takes the domain's reset as a second enable. The minimum reset length covers the synchronizer, the reset registers and the data in flight.
+     - ``+test=reset_both`` (minimum length, random start state, no traffic), four-state reset simulation
+   * - R9
+     - The latency table read the SRAM right after the write, but a drain in the top must learn of the write and send a pop back, 2 to 4 cycles more.
+     - minor
+     - Each lane reads its bank as soon as a word is written and pushes it to the top on credits.
+     - ``+test=latency``
+   * - R10
+     - Seven lanes cannot form two equal rows, and six leave no middle channel for the clock trunk.
+     - minor
+     - Only eight lanes are floorplanned. Six and seven remain RTL settings.
+     - cell count of the first synthesis, which sets ``LANES``
+   * - R11
+     - Raised as serious. With 400 to 450 ps of insertion, ``eq_ready`` and the ``cw_`` outputs seemed unable to meet 530 ps and 366 ps outside, counted from the clock pin.
+     - not a fault
+     - Budgets count from the mean clock arrival at the top's registers, so the bound is the port-register skew of about 40 ps. The integration notes give the mean insertion delay.
+     - sign-off timing, port budgets and port skew in ``func`` and ``shift``
+   * - R12
+     - The spine was sized at its middle, but about 930 wires cross the crossbar's west face, 64% of the long-route tracks on M4 and M6 in 40 um.
+     - minor
+     - The spine is sized at that cut with the ``gold_`` bus counted, and the farther read buses may use M6 over the lanes.
+     - congestion map of the top's first global route
+   * - R13
+     - An outline taken from the synthesized area grows to about 53.8% after the scan swap, before buffering and the clock tree.
+     - minor
+     - The lane outline is fixed at RTL freeze from the placed area after scan insertion and timing repair.
+     - lane utilization check on the placed lane
+   * - S1
+     - An apply that changes Qm and Nl of a context in the middle of a codeword gives the rest of that codeword wrong positions, generator steps and start states.
+     - serious
+     - Pending copies per context, which become active at the context's next ``cw_first`` symbol together with the new start states.
+     - ``+test=apply`` (apply in mid-codeword)
+   * - S2
+     - A ``cw_ready`` that is registered first cannot implement valid/ready. The block learns a cycle late whether its beat was taken, and a beat is lost or sent twice.
+     - serious
+     - ``cw_ready`` drives the output register's load enable directly, within the 448 ps inside. The two-entry skid stays behind the register, and the port is exempt from the input-flop rule.
+     - ``+test=stalls`` (random ``cw_ready``), sign-off timing of ``cw_ready``
+   * - S3
+     - A beat can cross two interleaving bundles when the first bundle is short or the allocation starts inside a bundle. A PRB index of the first RE then gives the wrong parity or PTRS for the second RB.
+     - serious
+     - The descriptor carries parity and PTRS bits for both RBs a beat can touch, and the subcarrier and layer of slot 0, in place of a PRB index.
+     - ``+test=modes`` (short first bundle, allocation starting inside a bundle)
+   * - S4
+     - A codeword that starts soon after an apply can reach the lanes before their start states are loaded, and its first REs take the old states.
+     - serious
+     - The tagger holds a ``cw_first`` symbol's first beat until its context's loads have been sent. A load in cycle T is seen by restarts from T + 1. No rule falls on the equalizer.
+     - ``+test=apply`` (codeword right after an apply)
+   * - S5
+     - The plan did not say what a reset of one domain does to a pending apply, which could then be taken twice, lost or left waiting.
+     - serious
+     - A request found high after ``rst_n`` is acknowledged without a copy. ``ring_rst_n`` drops the request and keeps the configuration registers. A falling request cancels a waiting apply.
+     - ``+test=reset_main``, ``+test=reset_ring``, ``+test=reset_both`` (reset in each cycle of an apply)
+   * - S6
+     - The descriptor marked only a codeword's first symbol, so the output could not mark its last one, and a symbol without data REs gave no beat to carry either mark.
+     - serious
+     - Descriptor bits ``cw_first`` and ``cw_last``, output pins ``cw_codeword_first`` and ``cw_codeword_last``, and one beat with ``cw_count`` = 0 for an empty symbol.
+     - ``+test=workload``, ``+test=modes`` (symbol without data REs)

@@ -1,0 +1,597 @@
+Specification
+=============
+
+The soft demapper and descrambler sits between the MIMO equalizer and LDPC rate recovery. It is built as the top level ``dmp_top``, which contains eight copies of the hardened lane partition ``dmp_lane`` (instances ``u_lane0`` to ``u_lane7``) with four SRAMs each. The main clock ``clk`` runs at 1,228.8 MHz (813.8 ps) and the ring clock ``ring_clk`` at 100 MHz, asynchronous to it. What is seen at the ports and in the registers is specified in :doc:`interface`. This chapter describes the design behind it, with its floorplan, clocks, power grid and scan structure. Figures are given for ``LANES`` = 8, the only size that is floorplanned.
+
+Data flow
+---------
+
+The equalizer delivers one beat of eight REs and a 32-bit descriptor per cycle at the west edge. After the ingress flops, the tagger works out the subcarrier and layer of each slot, drops the reference-signal holes and numbers the data REs by their position in the codeword. A data RE at position p is sent to lane p mod 8. Each lane therefore receives at most one RE per cycle, and lane L sees the positions L, L + 8, L + 16 and so on of each codeword.
+
+A lane scales its RE by the SINR scale, forms up to ten LLRs with the piecewise-linear max-log rule, rounds and saturates them to 6 bits and flips their signs with its Gold generator. It packs two REs into a 128-bit word and writes the word into its bank, a FIFO of four ``fakeram_256x128``. Once a word is written, the lane reads it back and pushes it over the spine to the top's staging, on credits.
+
+The drain at the east end of the spine takes the symbols in the order in which they arrived. Each output beat holds the next eight positions of the symbol's codeword, one from each lane, rotated into slot order and packed at 6 x Qm bits per RE. With ``cw_ready`` high the block takes and delivers eight REs per cycle.
+
+Software writes the configuration over a register ring on ``ring_clk``, which passes through a stop in the top and one in every lane. An apply moves the configuration into the ``clk`` domain at a symbol boundary.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ingress
+     - top, west end
+     - ``eq_`` flops, two-entry skid, ``eq_ready``
+   * - tagger
+     - top
+     - holes, positions, lane routing, restarts, end-of-symbol markers, symbol records
+   * - scrambling-state unit
+     - top
+     - start states of the lane generators, ``gold_`` bus
+   * - lane datapath
+     - lane
+     - scaling, LLRs, rounding, saturation, descrambling
+   * - bank
+     - lane
+     - word assembly, write queue, four SRAMs, read and push
+   * - drain
+     - top, east end
+     - staging, symbol order, rotation, packing, output register
+   * - ring
+     - top and lanes
+     - register stops, apply and snapshot handshakes, status
+
+Tagger
+------
+
+The tagger takes one beat per cycle in two stages, T1 and T2. It follows the stream order, descriptor fields and hole rule given in the Equalizer port section of :doc:`interface`, and keeps per context the active and pending settings and a position count.
+
+Slots and holes
+~~~~~~~~~~~~~~~
+
+In T1 each slot j gets t = ``first_sc`` x Nl + ``first_layer`` + j, with Nl the active layer count of the symbol's context. Because t stays below 64, the division by Nl is a shift for 1, 2 and 4 layers and a small table for 3. The slot's subcarrier, its RB (first or second) and the hole rule then give one hole flag per slot.
+
+A hole profile holds an even mask, an odd mask and a PTRS subcarrier (12 to 15 for none). There are eight profiles, and a symbol selects one on its first beat. Separate masks for even and odd PRBs are needed because a CSI-RS at density 0.5 occupies only every other PRB. Whether an RB carries PTRS depends on its place in the allocation (every second or fourth RB). The equalizer knows this and marks it per RB in the descriptor.
+
+RB fields
+~~~~~~~~~
+
+The descriptor describes the physical RBs that a beat touches instead of giving a PRB index. Under interleaved VRB-to-PRB mapping (3GPP TS 38.211, NR; Physical channels and modulation, section 7.3.1.6) the RB that follows in VRB order need not be the next PRB. An interleaving bundle of 2 or 4 RBs holds a multiple of eight REs, but the first and last bundles of a bandwidth part can be a single RB, and an allocation can start inside a bundle. A beat can therefore cross from one bundle into another. A beat of eight REs covers at most eight subcarriers and reaches at most two RBs. The descriptor gives the parity and the PTRS bit of both (``rb0_odd``, ``rb0_ptrs``, ``rb1_odd``, ``rb1_ptrs``), together with the subcarrier and layer of slot 0. The tagger needs no knowledge of the mapping.
+
+Positions and lanes
+~~~~~~~~~~~~~~~~~~~
+
+The data slots of a beat have consecutive positions. A prefix count over the hole flags gives each data slot its rank r among them, and the slot goes to lane (pos3 + r) mod 8, where pos3 is the context's position count modulo 8. pos3 then advances by the number of data slots. It is cleared on the first beat of a symbol with ``cw_first``. Only the low three bits are kept because the lane choice needs nothing more, and the drain counts each symbol's REs from its count record.
+
+In T2 a compaction and rotation network picks for each lane the one slot routed to it and loads that lane's RE register in the spine (``re_valid``, ``re_i``, ``re_q``, ``re_sinr``, ``re_qm``, ``re_context``, ``re_restart``, ``re_symbol_end``).
+
+Restarts and end-of-symbol markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first beat of a symbol with ``cw_first`` all eight lanes are owed a restart. A lane's first RE of that symbol carries ``re_restart`` and clears the lane's owed bit. With the symbol's last beat every lane receives ``re_symbol_end``, with or without an RE, and a lane that is still owed a restart receives ``re_restart`` with the marker. In this way each lane restarts the context once per codeword, within the codeword's first symbol, also when the symbol brings it no RE. The marker also makes the lane write a held half word at once, and a symbol's last REs do not wait for the next symbol.
+
+Symbol records
+~~~~~~~~~~~~~~
+
+Two FIFOs of 32 entries carry each symbol to the drain:
+
+- a start record, written on the symbol's first beat, with the context, the start lane (pos3 at the start of the symbol, after a ``cw_first`` clear), Qm / 2, ``cw_first`` and ``cw_last``,
+- a count record, written on the symbol's last beat, with the symbol's data RE count (14 bits, up to 13,104).
+
+The record path from T1 to the drain is much shorter than the RE path through a lane. A symbol's count record is therefore present before its final RE reaches the staging, and the drain asserts this.
+
+Codeword contexts
+-----------------
+
+The block keeps eight codeword contexts, one per carrier of an aggregate, whose symbols may interleave symbol by symbol. Every per-codeword state is kept per context.
+
+.. list-table:: Per-context state
+   :header-rows: 1
+
+   * - state
+     - where
+     - bits
+     - after ``rst_n``
+   * - active Qm / 2 and Nl
+     - tagger
+     - 3 + 2
+     - 1 and 1
+   * - pending Qm / 2, Nl and valid
+     - tagger
+     - 3 + 2 + 1
+     - not valid
+   * - position count pos3
+     - tagger
+     - 3
+     - 0
+   * - load table: c_init, Qm / 2, loads outstanding
+     - scrambling-state unit
+     - 31 + 3 + 1
+     - c_init 0, Qm / 2 = 1, outstanding
+   * - start state {x2, x1}
+     - each lane
+     - 62
+     - loaded after reset
+   * - running state {x2, x1}
+     - each lane
+     - 62
+     - set by the context's first restart
+
+The drain keeps no per-context state, because each start record carries the symbol's start lane.
+
+Scrambling state
+----------------
+
+The lane generators produce the Gold sequence of 3GPP TS 38.211, NR; Physical channels and modulation, section 5.2.1, from the context's c_init as defined in section 7.3.1.1. Where each lane's generator starts and how far it moves per RE are given in the Soft demapping section of :doc:`interface`. A generator state is the window of 31 values of each sequence from x(n) to x(n + 30), {x2, x1}, 62 bits, in the format of ``gold_state``.
+
+Scrambling-state unit
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit computes each lane's start state when a context is applied, so that nothing on the RE path waits for it. For a context it forms the x2 window at n = 1600 as a constant 31 x 31 matrix over GF(2) times c_init (c_init is x2(0) to x2(30)). The x1 window at n = 1600 is a constant, because x1 always starts from x1(0) = 1 and zeros. Lane 0 receives the windows at 1600, and each next lane receives them moved Qm places on, by one small matrix per sequence and modulation order. The unit sends one lane a cycle over the shared ``gold_`` bus (``gold_state``, ``gold_context``) with that lane's ``gold_valid`` strobe. A context takes eight cycles, and all eight contexts take 64.
+
+The apply copy writes each masked context's c_init and Qm / 2 into the unit's load table and sets the context's loads-outstanding bit. The unit serves the outstanding contexts in turn and clears a context's bit in the cycle that its lane 7 load enters the ``gold_`` register. A copy that rewrites a context while the unit is loading it restarts that context from lane 0 with the new values. After ``rst_n`` the unit loads all eight contexts with the reset configuration, and ``eq_ready`` stays low until it has finished.
+
+Load order
+~~~~~~~~~~
+
+The ``gold_`` register and the lanes' RE registers are both in T2 and reach the lane pins through equal depth. A lane writes its start table from its ``gold_`` input flops in L0, and the generator reads it in L1. A load at the lane pins in cycle T is therefore seen by every restart at the pins in cycle T + 1 or later, and by none earlier.
+
+The tagger holds the first beat of a symbol with ``cw_first`` in T1 while the context's loads-outstanding bit is set. The beat moves on in the cycle the bit reads clear, which puts the last load at least one cycle ahead of the codeword's first RE or marker. No timing rule falls on the equalizer. The restarts of the previous codeword all left T1 before the apply's copy, since the copy is taken only at a symbol boundary, and so they use the old start states. The hold costs latency only when a codeword's first symbol arrives within about 64 cycles of an apply (see Pipeline and latency).
+
+Lane generators
+~~~~~~~~~~~~~~~
+
+Each lane keeps a start state and a running state per context, each behind its own clock gate. In L1 the generator reads the context's running state, or its start state when ``re_restart`` is set, gives the RE the c bits x1(n + j) + x2(n + j) for j below Qm, and writes back the state moved 8 x Qm places. The move is one GF(2) matrix per modulation order for each sequence, from the recursions of x1 (x^31 + x^3 + 1) and x2 (x^31 + x^3 + x^2 + x + 1). A marker with ``re_restart`` and no RE stores the start state as the running state. Because read and write-back lie in the same stage, consecutive REs of one context need no bypass. The c bits travel with the RE to L5.
+
+Lane datapath
+-------------
+
+The scaling, the LLR formulas, the rounding and the symmetric saturation are specified in the Soft demapping section of :doc:`interface`. The datapath computes them exactly, in these widths:
+
+- I x s and Q x s are 12-bit signed times 8-bit unsigned, at most 2,048 x 255 = 522,240 in magnitude, and fit 20 bits signed,
+- each threshold T_k is s shifted left by 11 - k and costs no logic,
+- L_0 lies between -522,240 and +521,985 and every later L_k between -522,240 and +261,120, which keeps the whole chain of subtractions in 20 bits signed,
+- rounding adds 2,048 and drops 12 bits, which gives -127 to +127 before saturation.
+
+Because the saturated range is symmetric, negation by descrambling stays within it. The saturation flag of an RE is the OR over its Qm LLRs.
+
+.. list-table:: Datapath stages
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - L1
+     - partial products of I x s and Q x s, Gold generator
+   * - L2
+     - sums of the products
+   * - L3
+     - L_1 and L_2 of each axis
+   * - L4
+     - L_3 and L_4 of each axis
+   * - L5
+     - rounding, saturation, sign flips, LLR register with the RE's flags
+
+Bank
+----
+
+The word format is given in the Lane partition section of :doc:`interface`. In L6 the lane holds the first RE of a word and writes the word when the second arrives, or alone when ``re_symbol_end`` arrives with a half word held. Word w goes to SRAM w mod 4 at row w div 4. Write and read pointers are 10 bits. The platform gives ``fakeram_256x128`` as an abstract with a single typical Liberty view and no layout, and timing figures through the SRAMs are therefore estimates.
+
+Conflicts
+~~~~~~~~~
+
+Each ``fakeram_256x128`` has one port. When a read and a write meet on one SRAM, the read goes first and the write waits in a two-entry queue, from which words are written in order. Consecutive reads go to consecutive SRAMs, and a word waits one cycle per conflict. A lane receives at most one RE per beat, and a symbol has at least two beats (one RB). A lane thus writes at most two words in three cycles, which is a three-beat symbol's full word and half word, and the queue finds a free write cycle before it fills. The conflict counter counts the cycles in which a queued word is blocked.
+
+A stream of one-beat symbols, which no allocation of whole RBs produces, would write a word every cycle and could fill the queue. To avoid losing a word, the write goes first when the queue is full and a new word arrives, and the read waits a cycle. A stream of whole RBs does not reach this case.
+
+Credits
+~~~~~~~
+
+The lane reads the oldest written and unread word in L7 whenever it holds a credit, and the word leaves the read register in L8 with ``word_valid``. The top's staging holds four words per lane, and the lane starts with four credits. A credit spent on a read passes through these stages:
+
+#. L7, read issued and credit spent,
+#. L8, read register,
+#. D0, the word is held in the staging and the drain takes it,
+#. the top's ``word_credit`` register,
+#. the lane's ``word_credit`` input flop, which returns the credit to the counter.
+
+The credit can be spent again in the next cycle. The loop is therefore five cycles, and four credits allow 0.8 words per cycle. The highest sustained demand is two words in three cycles (0.67, from three-beat symbols), and long symbols need one word in two cycles. A station on the word or credit path adds a cycle to the loop. One station brings the loop to 0.67 words per cycle, which still meets the worst demand, and a second one would need deeper staging and more credits.
+
+Bank space and eq_ready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``bank_ready`` is a flop that is high while at least 32 of the bank's 1,024 words are free, counting as used every word written or queued and not yet read. The margin covers every RE that can still reach the lane after the free count drops below 32. Each of these REs is counted as a whole word, which is the worst case of a half word written at a symbol's end.
+
+.. list-table:: REs that can still arrive, per lane
+   :header-rows: 1
+
+   * - source
+     - REs
+   * - beats taken while ``bank_ready``, its top register and ``eq_ready`` react
+     - 3
+   * - ingress register and two-entry skid
+     - 3
+   * - T1 and T2
+     - 2
+   * - L0 to L5
+     - 6
+   * - word register in L6
+     - 1
+   * - spine stations on the RE path, at most
+     - 7
+   * - total
+     - 22
+
+The 32-word threshold leaves 10 words spare. ``eq_ready`` is the AND of all eight ``bank_ready`` (registered at the top), room in both symbol-record FIFOs, the end of the post-reset loads and room in the ingress skid. The record FIFOs need room for 8 more symbols. That is one for each beat in the ingress register, the skid and T1, and for the three beats taken while ``eq_ready`` falls, rounded up. This leaves 24 records for the symbols between the tagger and the drain, about twice the twelve that a stream of two-beat symbols keeps in flight at 22 cycles of latency.
+
+Drain
+-----
+
+The staging keeps a FIFO of four words per lane at the spine's east end. The drain treats each lane as a stream of REs, taking the halves of each word in order and skipping halves whose valid flag is zero.
+
+The current symbol is given by the head start record. With e REs of the symbol already sent and start lane s0, slot i of the next beat comes from the head of lane (s0 + e + i) mod 8. The drain sends a beat under these rules:
+
+- while the symbol's count record is absent, a full beat of eight once all eight heads are present,
+- once the count record is present, a beat of n = min(8, count - e) REs once the heads of slots 0 to n - 1 are present, the symbol's last beat being the one where n = count - e,
+- for a symbol with a count of zero, one beat with ``cw_count`` = 0, ``cw_first`` and ``cw_last`` set and ``cw_llr`` zero.
+
+Both records are popped after the symbol's last beat. A head RE whose last flag is set is taken only while the count record is present, and the drain asserts this. ``cw_first`` marks a symbol's first beat, and ``cw_codeword_first`` and ``cw_codeword_last`` repeat the start record's codeword marks on every beat of the symbol. A symbol can start at any position, and the rotation by (s0 + e) mod 8 is general.
+
+Output
+------
+
+In D2 the drain packs the rotated REs at 6 x Qm bits per RE as given in the Codeword port section of :doc:`interface`. Because a beat holds one symbol, Qm is constant across it, and each bit of ``cw_llr`` is a five-way choice by Qm.
+
+The packed beat goes to the output register directly, or to a two-entry skid in front of it when the register is full. ``cw_ready`` drives the output register's load enable, which is high while ``cw_valid`` is low or ``cw_ready`` is high, with no flop in between. A registered ``cw_ready`` would arrive a cycle late, and the block could not know in time whether the beat it offered was taken. The port is the one exception to the input-flop rule. Its path from the pin to the enables of the output register's 495 flops and to the skid's pointers and count must fit in the 448 ps left inside after the 45% outside delay. The drain decides to send a beat one cycle ahead, from the skid's registered fill, and the two skid entries cover that cycle and the beat in D2. No other internal path sees ``cw_ready``.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - level
+     - work
+   * - 1
+     - T0
+     - top, west end
+     - ingress flops and skid
+   * - 2
+     - T1
+     - top
+     - slots, holes, ranks, lanes, restarts, records, interlock, apply copy
+   * - 3
+     - T2
+     - top
+     - compaction and rotation into the lane RE registers, ``gold_`` register
+   * - 4
+     - L0
+     - lane
+     - input flops, start-table write
+   * - 5, 6
+     - L1, L2
+     - lane
+     - scaling, Gold generator
+   * - 7, 8
+     - L3, L4
+     - lane
+     - piecewise-linear LLRs
+   * - 9
+     - L5
+     - lane
+     - rounding, saturation, descrambling
+   * - 10
+     - L6
+     - lane
+     - word assembly, SRAM write
+   * - 11
+     - L7
+     - lane
+     - SRAM read
+   * - 12
+     - L8
+     - lane
+     - read register at the lane edge
+   * - 13
+     - D0
+     - top, east end
+     - staging, symbol order, head selection
+   * - 14
+     - D1
+     - top, east end
+     - rotation into slot order
+   * - 15
+     - D2
+     - top, east end
+     - packing, output register
+
+A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. Against the limit of 22 cycles, up to seven cycles remain for spine stations and the write queue together. None is planned, because the port budgets below carry each spine wire in one cycle. The first global route decides whether a station is needed, and the credit loop allows at most one on the word and credit paths.
+
+The 15 cycles hold for every symbol with ``cw_ready`` high and no bank conflict, with two exceptions. An apply copy takes one cycle of T1 at a symbol boundary, which adds one cycle to the symbols behind it. A codeword's first symbol of three beats or fewer that reaches T1 while its context's loads are outstanding waits for them, up to eight cycles per masked context and 64 in all, and that wait adds to its latency.
+
+Control ring
+------------
+
+The ring is a chain of 16-bit register stages on ``ring_clk``. ``ring_in`` is captured at the top and passes the top's stop, then the stops of lanes 0 to 7, and returns to a register at the top that drives ``ring_out``. A ring word enters each lane into flops at its pins and leaves from flops, so every hop between lanes is a wire from flop to flop. The lanes are identical and are addressed by hop count. The packet format and the register map are given in the Control ring section of :doc:`interface`.
+
+The configuration registers hold no reset, so that both resets leave them as software wrote them. The apply copy reads them directly into the ``clk`` domain without synchronizers. This is safe because writes to them are ignored from the ``APPLY`` write until the handshake ends, so their values are stable while the copy can take place. After a ring reset in that window, the clk side sees the request fall within a few ``clk`` cycles, long before the reset ends and a new write can arrive. The status snapshot crosses the other way. On its request the ``clk`` side copies both counters into a holding register and raises its acknowledge, and the ring side loads ``CONFLICTS`` and ``SATURATIONS`` from the holding register when it sees the acknowledge, while the holding register is stable.
+
+Configuration apply
+-------------------
+
+The ring-side registers, the ``APPLY`` write and the outcomes of an apply are specified in the Configuration apply section of :doc:`interface`. The request crosses to ``clk`` by a four-phase handshake through ``dmp_sync``.
+
+.. list-table:: Apply handshake
+   :header-rows: 1
+
+   * - side
+     - state
+     - rule
+   * - ring
+     - ``req``
+     - set by an ``APPLY`` write while not pending, cleared when the synchronized acknowledge is high, cleared by ``ring_rst_n``
+   * - ring
+     - ``apply_pending``
+     - ``req`` or the synchronized acknowledge
+   * - clk
+     - armed
+     - cleared by ``rst_n``, set while the synchronized request is low
+   * - clk
+     - ``ack``
+     - set after the copy when armed, set without a copy when not armed, cleared when the synchronized request is low
+   * - clk
+     - configured
+     - cleared by ``rst_n``, set by a completed copy, read on the ring side as ``config_lost`` when low
+
+When the synchronized request is high, armed and the acknowledge low, the clk side waits for a symbol boundary at T1 (the last beat taken had ``sym_last``, or none since reset). It then takes the copy in one cycle and stalls T1 for that cycle. If bit 8 of the mask is set, the profiles become active at once. Each masked context's Qm / 2 and Nl go into the tagger's pending copy, and its c_init and Qm / 2 into the unit's load table. A pending copy becomes active on the first beat of the context's next ``cw_first`` symbol, and the REs of that beat already use it. The new start states reach the lanes at the same point, through the load order above.
+
+Pending copies are needed because Nl sets the tagger's positions, Qm sets the generator's step and the packing, and c_init with Qm sets the start states. A change in the middle of a codeword would give its remaining REs wrong positions and wrong signs. With the pending copy a codeword finishes with the settings it started with, while profiles, which are chosen per symbol, change at the next symbol.
+
+Resets during an apply
+~~~~~~~~~~~~~~~~~~~~~~
+
+The armed flop handles a request that is found high after ``rst_n``. Such a request may have been raised before the reset, or already served with its acknowledge lost in the reset. It is acknowledged without a copy, because a reset must never start an apply and software applies again after ``config_lost``. ``ring_rst_n`` clears ``req`` but not the configuration registers. A falling request that reaches a clk side still waiting for its symbol boundary cancels the apply. A copy already taken completes, and its values are the registers' values either way. The status snapshot of each lane uses the same handshake, and its copy is taken at once without waiting for a boundary.
+
+Resets
+------
+
+Each domain has one ``dmp_reset_sync`` at the top, two flops that sample the pin. They have no reset themselves, are kept off the scan chains and are bypassed in ``scan_mode``. The top registers the synchronized reset, and that register drives the top's logic and the lanes' reset pins. Each lane registers it again at its edge. Every flop has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset. The minimum reset lengths and the outcome of each reset alone and together are given in :doc:`interface`.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane outline is 1.2 times as tall as it is wide and sized for 53% utilization. The trial outline is derived from the SRAMs and an estimate of the cells.
+
+.. list-table:: Trial lane outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - four ``fakeram_256x128``, 16.72 x 84 um each
+     - 5,618 um2
+   * - cells (estimate)
+     - about 2,300 um2
+   * - area at 53%
+     - about 14,940 um2
+   * - outline, width x height
+     - about 112 x 134 um
+
+The outline will be fixed at RTL freeze from the lane's placed cell area after scan insertion and timing repair, so that the final lane is at 53%. An outline from the synthesized area alone would land at about 53.8% after the scan swap, before buffering and the clock tree.
+
+The four SRAMs stand in one row along the lane's outer edge, with their 84-um sides along the lane's height. The ``fakeram_256x128`` has all its signal pins on one 84-um side, on M4. The SRAMs are placed in two pairs, the first of each pair mirrored, so that the pin sides of a pair face a shared channel. The SRAMs take 66.9 um of the 112-um width, which leaves about 22 um for each channel. The channel holds the write-data fanout and the read multiplexer next to the pins. The datapath and the generators fill the 50-um strip between the SRAMs and the spine edge. The lane routes on M1 to M5.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - pins
+     - edge (in R0)
+     - layer
+   * - ``re_``, ``gold_``, ``rst_n``, ``scan_en``
+     - spine edge, west half
+     - M5
+   * - ``clk`` (H-tree tap)
+     - spine edge, middle
+     - M5
+   * - ``ring_clk``, ``ring_rst_n``, ``word_valid``, ``word_data``, ``bank_ready``, ``word_credit``
+     - spine edge, east half
+     - M5
+   * - ``ring_in_valid``, ``ring_in_data``, ``scan_in``
+     - west edge, beside the logic strip
+     - M4
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out``
+     - east edge, beside the logic strip
+     - M4
+
+Because the lane is identical in both rows, its pin order is mirrored end for end in the south row. The word bus of a north-row lane leaves from the half nearer the crossbar and that of a south-row lane from the farther half, about 56 um more, which the spine-wire budget below includes.
+
+Top
+~~~
+
+The top places the lanes in two rows of four about a horizontal spine. The north row is placed R0 and the south row R180, and each lane faces the spine. The ring runs west to east along the north row (``u_lane0`` to ``u_lane3``) and east to west along the south row (``u_lane4`` to ``u_lane7``). The hop from lane 3 to lane 4 crosses the spine at its east end. Channels between lanes are 10 um.
+
+Four columns of 112 um and three channels give 478 um, and two rows of 134 um with a 40-um spine give 308 um. The die is therefore about 480 x 310 um. Only ``LANES`` = 8 is floorplanned. Six or seven lanes remain RTL settings, which would need rows of three and another clock tree.
+
+The ingress, tagger and scrambling-state unit are at the spine's west end, and the staging, drain and output at its east end, above the easternmost column. The spine's area is far more than the top's cells need, and its height is set by routing. The heaviest cut is the crossbar's west face.
+
+.. list-table:: Wires across the crossbar's west face
+   :header-rows: 1
+
+   * - signals
+     - wires
+   * - read buses of the six lanes to the west (``word_valid``, ``word_data``)
+     - 6 x 129 = 774
+   * - input buses of the two lanes below the crossbar (``re_``, ``gold_valid``, ``word_credit``, ``bank_ready``)
+     - 2 x 44 = 88
+   * - shared ``gold_`` bus (``gold_state``, ``gold_context``)
+     - 65
+   * - symbol records and the western lanes' credits
+     - about 33
+   * - total
+     - about 960
+
+The long routes use the horizontal layers M4 and M6. With the pitches of the ASAP7 technology LEF, 48 nm on M4 and 64 nm on M6, a 40-um spine holds 833 + 625 = 1,458 tracks, of which the cut needs about 66%. The H-tree branches take a few M6 tracks along the spine's centre line, and M4 is shared with the top's local routing. The read buses of the two western columns may therefore also run on M6 over the lanes near the spine, since the lanes route only up to M5. The spine height is judged on the congestion map of the top's first global route.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+   * - ``eq_`` (289 in, 1 out)
+     - west, within the spine's height
+     - M4, M6
+   * - ``cw_`` (495 out, 1 in)
+     - east, within the spine's height
+     - M4, M6
+   * - ``clk``, ``rst_n``
+     - south, middle
+     - M5, M7
+   * - ``ring_``, ``scan_``
+     - south
+     - M5, M7
+
+The equalizer leaves 283.8 ps inside for the pin-to-flop wire, the flop's setup, 25 ps of uncertainty and OCV. The ingress flops are therefore placed at the west pins. The output register and the ``eq_ready`` flop are placed at their pins for the same reason. The top routes signals up to M7.
+
+Clocks
+------
+
+H-tree
+~~~~~~
+
+The main clock is distributed by one scripted H-tree on M6 and M7. The root buffer is at the middle of the south edge, and every branch point lies in the spine or in the middle channel of the south row, where its buffers can be placed.
+
+.. list-table:: H-tree levels
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - length
+   * - trunk
+     - root, middle of the south edge
+     - centre of the spine
+     - about 155 um, up the middle channel of the south row
+   * - first
+     - centre of the spine
+     - two nodes on the spine's centre line, at the channels between columns 0 and 1 and between columns 2 and 3
+     - 122 um each way
+   * - second
+     - those nodes
+     - the four column centres
+     - 61 um each way
+   * - third
+     - a column centre
+     - the taps of its north and south lanes
+     - 20 um each way
+
+A lane's tap is its ``clk`` pin at the middle of its spine edge, about 358 um of tree from the root. The top's own flops are clocked by local trees from the column nodes, whose insertion is matched to a lane's internal tree. The H-tree script reports the tap arrivals at both corners.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tap arrival spread, SS and FF
+     - within 20 ps
+   * - H-tree, root to tap (trial)
+     - about 250 ps
+   * - lane tree, tap to flop (trial)
+     - 150 to 200 ps
+   * - insertion to every main-domain flop
+     - within 595 ps
+   * - skew across both levels
+     - within 100 ps
+
+The trial insertion of 400 to 450 ps leaves 145 to 195 ps against the limit. The tap spread leaves 80 ps of the skew limit for the lane's internal tree and for the mismatch of the top's local trees against it. Insertion and skew across both levels are measured by the project's flat timing of the extracted design.
+
+The ring clock has an ordinary tree from its south pin to the top's ring flops and the lanes' ``ring_clk`` pins. In mode ``shift`` both clocks run at 100 MHz.
+
+Hold across branches
+~~~~~~~~~~~~~~~~~~~~
+
+A path from the spine into a lane, or a ring or scan hop between adjacent lanes, launches and captures on branches that share only the root. With a 5% early derate on about 400 ps of launch branch and a 5% late derate on about 400 ps of capture branch, the two arrivals differ by about 40 ps. About 40 ps of hold, plus the 8 ps of hold uncertainty, must therefore be built into these paths. Every lane port is registered at the lane edge so that the wire and its hold buffers belong to the top. The long spine wires already exceed this delay. The buffers fall on the short paths, which are those to the lanes nearest the tagger, from the lanes below the crossbar and across the ring and scan hops.
+
+Lane port budgets
+-----------------
+
+The lane's ports are budgeted in mode ``func`` against the 813.8-ps period, from the mean clock arrival at the lane's registers. The outside part is derived from the longest spine wires and a flop's clock-to-output.
+
+.. list-table:: Terms of the budgets (SS, estimates)
+   :header-rows: 1
+
+   * - term
+     - value
+   * - clock-to-output of a scan flop (``SDFHx1``, small load)
+     - about 90 ps
+   * - setup of a scan flop
+     - about 35 ps
+   * - repeated wire on M4, a ``BUFx4`` every 100 to 150 um
+     - about 0.8 ps/um
+   * - longest input wire, from the tagger end to the farther pins of the eastern lanes
+     - about 470 um
+   * - longest output wire, from the western lanes' pins to the staging
+     - about 420 um
+
+The wire delay is estimated from the platform's layer resistance and capacitance for M4 (about 20 ohm and 0.19 fF per um) and the ``BUFx4`` delay table at SS. M6 is slightly faster.
+
+.. list-table:: Lane port budgets, mode func
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside
+     - outside made up of
+   * - inputs (``re_``, ``gold_``, ``word_credit``, resets)
+     - 550 ps
+     - 263.8 ps
+     - 90 ps clock-to-output, 376 ps of wire, about 23 ps of late derate, and about 60 ps for detours and buffer sizing
+   * - outputs (``word_valid``, ``word_data``, ``bank_ready``)
+     - 500 ps
+     - 313.8 ps
+     - 336 ps of wire, 35 ps setup, about 17 ps of late derate, and about 110 ps for detours and buffer sizing
+   * - ring and scan ports
+     - 50% of the ring or shift period
+     - 50%
+     - one hop between adjacent lanes
+
+The inside parts are ample. An input flop at the pin needs about 35 ps of setup within 263.8 - 25 = 238.8 ps. An output's clock-to-output of 90 ps and its wire to the pin must fit in 313.8 - 25 = 288.8 ps. The port registers must also lie within the port-skew limit of the mean arrival, about 40 ps at 813.8 ps.
+
+Power
+-----
+
+Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on M5 that cross the SRAMs' M4 supply pins, at a pitch of at most 8 um so that two pairs cross every 16.72-um SRAM. These straps are the lane's supply pins. The top has M5 straps in the spine and channels and an M8 and M9 mesh over the whole die, with via stacks from M8 down to the lanes' M5 straps where they cross. M6 and M7 carry no straps and are left to signals and the H-tree.
+
+.. list-table:: Static IR drop budget, per rail
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.63 V
+   * - lane
+     - 1%
+     - 6.3 mV
+   * - top
+     - 2%
+     - 12.6 mV
+   * - total
+     - 3%
+     - 18.9 mV
+
+Each SRAM is taken as 4 mW (estimate), 16 mW per lane and 128 mW for the block. The cells' power will come from the activity of the workload run, and the strap widths are set from the first IR-drop run on that figure. The top is fed at points on the M9 straps on a 50-um pitch for each rail, as a bump array would feed it, about 60 per rail over the die.
+
+Test
+----
+
+Every flop is on a scan chain except the stages of the reset synchronizers. Each level has three chains, two on ``clk`` and one on ``ring_clk``, and no chain mixes clocks. At the top each chain runs from its ``scan_in`` bit through the top's segment and then through lanes 0 to 7 in ring order to its ``scan_out`` bit. The two ``clk`` chains of each level are balanced. Chain lengths will come from the scan insertion run.
+
+Clock gates are ``dmp_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. ``scan_en`` drives the test enable, and the domain's reset is ORed into the functional enable, because a synchronous reset must reach the flops behind a closed gate. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive the resets. The ASAP7 platform's default list of cells not to use contains the scan flops (``SDF*``) and the clock gates (``ICG*``), and the flow lifts that restriction for the cells the design uses.
+
+Verification
+------------
+
+The self-checking testbench, its runs and the reference model are described in :doc:`verification`.
