@@ -147,7 +147,7 @@ Top ports
      - chains 0 and 1 ``clk``, chain 2 ``ring_clk``
      - scan chains
 
-Every input except ``cw_ready`` is captured by a flop with no logic in front of it, and every output leaves a flop. ``cw_ready`` drives the load enable of the output register, because a valid/ready output whose ready is first registered cannot know in time whether the offered beat was taken. While ``rst_n`` is low or its reset is still in the pipeline, ``eq_ready`` and ``cw_valid`` are low. While ``ring_rst_n`` is low, ring words are dropped and ``ring_out_valid`` is low.
+Every input except ``cw_ready`` is captured by a flop with no logic in front of it, and every output leaves a flop. ``cw_ready`` drives the load enable of the output register, because a valid/ready output whose ready is first registered cannot know in time whether the offered beat was taken. ``eq_ready`` and ``cw_valid`` fall within three ``clk`` cycles after ``rst_n`` falls, once the reset has passed its synchronizer, and stay low while the reset lasts. A beat taken in those three cycles is lost with the rest of the traffic. While ``ring_rst_n`` is low, ring words are dropped and ``ring_out_valid`` is low.
 
 Equalizer port
 --------------
@@ -277,7 +277,7 @@ A symbol without data REs (a DMRS symbol without data, say) is delivered as one 
    * - ``cw_codeword_first``, ``cw_codeword_last``
      - ``cw_first`` and ``cw_last`` of the symbol's descriptor, on every beat of the symbol
 
-Throughput and latency. With ``cw_ready`` high the block takes a beat in every cycle, eight REs a cycle (9.8 GRE/s). ``eq_ready`` falls when the lane banks or the block's symbol records are short of space, for the copy of an apply and while start states are loaded after ``rst_n``. The latency from the cycle in which a symbol's last beat is taken at the equalizer port to the first cycle in which the beat with its last LLR is offered at the codeword port is at most 22 cycles, with ``cw_ready`` high and no bank conflict, for every symbol taken while no apply is pending. A codeword's first symbol taken while an apply is pending can wait up to 64 more cycles for its start states. The lane banks hold 2,048 REs each, 16,384 in all.
+Throughput and latency. With ``cw_ready`` high the block takes a beat in every cycle, eight REs a cycle (9.8 GRE/s). ``eq_ready`` falls when the lane banks or the block's symbol records are short of space, for the copy of an apply and while start states are loaded after ``rst_n``. The latency from the cycle in which a symbol's last beat is taken at the equalizer port to the first cycle in which the beat with its last LLR is offered at the codeword port is at most 22 cycles, with ``cw_ready`` high and no bank conflict, for every symbol taken while no apply is pending. A codeword's first symbol taken while an apply is pending can wait up to 72 more cycles for its start states (an apply of all eight contexts). The lane banks hold 2,048 REs each, 16,384 in all.
 
 Control ring
 ------------
@@ -411,7 +411,7 @@ The request crosses by a four-phase handshake through two-stage synchronizers. O
 - the profiles, if bit 8 is set, become active at once, so the next symbol uses them,
 - each masked context's c_init, Qm and Nl go into the context's pending copy.
 
-The copy can therefore finish only after the symbol in progress has ended at the equalizer port. The scrambling-state unit then loads each lane's start state for every masked context, one lane a cycle. The ``clk`` side raises the acknowledge once the copy is made and these loads are done, and ``apply_pending`` clears once the request and the acknowledge are both low again. A context's pending copy becomes active with the context's next symbol that has ``cw_first``, together with the new start states, so a codeword always finishes with the settings it started with. If the lane loads of that context are not finished when such a symbol reaches the tagger, the tagger waits for them, at most 64 cycles.
+The copy can therefore finish only after the symbol in progress has ended at the equalizer port. The scrambling-state unit then loads each lane's start state for every masked context, one lane a cycle. The ``clk`` side raises the acknowledge once the copy is made and these loads are done, and ``apply_pending`` clears once the request and the acknowledge are both low again. A context's pending copy becomes active with the context's next symbol that has ``cw_first``, together with the new start states, so a codeword always finishes with the settings it started with. If the lane loads of that context are not finished when such a symbol reaches the tagger, the tagger waits for them, at most 72 cycles.
 
 A codeword whose first beat is taken after ``apply_pending`` has read zero uses the new settings. One taken while the apply is pending may use either, and one taken before ``APPLY`` was written uses the old. Two applies to one context before its next codeword leave the later one.
 
@@ -427,7 +427,9 @@ Resets alone and together
 
 ``ring_rst_n`` alone clears the ring stages, ``apply_pending``, ``snapshot_pending`` and the snapshot registers, and drops every request. The configuration registers keep their values, and the active configuration and traffic keep running. An apply or snapshot that was waiting in the ``clk`` domain is cancelled when its falling request arrives there; one already copied completes. Either way the values copied are the registers' values, because the ring reset does not change them. A pending bit stays clear after the ring reset, and ``APPLY`` and ``SNAPSHOT`` writes are ignored until the ``clk`` side has dropped its acknowledge.
 
-Both resets together give the power-up state. A reset asserted in any cycle of an apply or a snapshot leaves the block in one of the outcomes above, and the next request works. A transfer offered at any port in the first cycle after its reset ends is handled normally: an offered ring word is forwarded, and an equalizer beat is taken once ``eq_ready`` rises.
+Both resets together give the power-up state. A reset asserted in any cycle of an apply or a snapshot leaves the block in one of the outcomes above, and the next request works.
+
+A reset ends for the logic behind a port when it has passed the synchronizer and the reset registers. For the ring this is at most four ``ring_clk`` cycles after ``ring_rst_n`` rises: words offered before then may be dropped, and every word offered from the fifth cycle on is forwarded. The ring has no flow control, so software waits those cycles. The equalizer port shows the end of ``rst_n`` by ``eq_ready``: a beat offered from the first cycle after ``rst_n`` rises is taken once ``eq_ready`` rises, and the codeword port offers nothing before the first beat is taken.
 
 Contention
 ----------

@@ -1,0 +1,196 @@
+Verification
+============
+
+The block is verified by one self-checking testbench of ``dmp_top``, written from :doc:`interface` without reference to the RTL. It drives the equalizer port and the control ring from test cases, compares every output beat with the Python reference model in ``model/``, and checks the port protocols, the registers and the reset behaviour on its own. The lane is tested where it stands, inside the top. The testbench is ``tb/dmp_tb.sv`` (module ``dmp_tb``), and it instantiates the design once as ``dut`` with its default parameters.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` and ``ring_clk`` at 10 ns, started at a phase between 0 and 10 ns that is taken from ``+seed``, so the two clocks drift against each other. Every input of the design changes on a falling clock edge and every output is sampled on a rising edge, which keeps the testbench free of races with the design's flops. No run reaches inside the design, overrides a parameter, uses DPI or writes a file.
+
+The equalizer driver reads the case's command file and offers each beat until it is taken. The output checker takes the case's expected beats in order and compares each beat taken at the codeword port with the next one, all 494 bits of ``cw_llr`` and the side-band. With ``+seed`` the driver inserts random gaps of one to five cycles between beats and ``cw_ready`` falls for random runs of 1 to 20 cycles. Neither changes the expected output. While ``eq_valid`` is low, the equalizer inputs carry random values.
+
+The ring driver sends two-word packets and waits for each to return at ``ring_out`` with ``done`` set. Runs of packets go out back to back, as the ring allows, and the returns are matched in order. A packet that does not return within 200 ring cycles fails the run.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - output data
+     - every beat taken equals the model's next beat, and no beat is taken beyond the last expected one
+   * - output hold
+     - a beat offered and not taken is offered again in the next cycle with the same data and side-band
+   * - no stale output
+     - after power-up or a reset, ``cw_valid`` stays low until a new beat has been taken at the equalizer port
+   * - symbol order
+     - the last beat of a symbol is never offered before the symbol's last beat has been taken
+   * - end of case
+     - every expected beat comes out within 20,000 cycles of the last command
+   * - reset outputs
+     - ``eq_ready`` and ``cw_valid`` are low from the fifth ``clk`` cycle of ``rst_n`` low, and ``ring_out_valid`` from the fifth ``ring_clk`` cycle of ``ring_rst_n`` low
+   * - ready after ``rst_n``
+     - ``eq_ready`` rises within 80 cycles of the first edge that samples ``rst_n`` high
+   * - ring packets
+     - the returned header has ``done`` set, ``hop`` zero and the original address and direction, and a write returns its data
+   * - ring latency
+     - every packet takes the same number of ring cycles, and the two words of a packet leave in consecutive cycles
+   * - registers
+     - reset values, read-back of every configuration register, zero for unlisted bits, write-only and unmapped addresses, ignored writes to read-only registers
+   * - apply and snapshot
+     - ``apply_pending`` and ``snapshot_pending`` clear within 1,000 and 200 polls, and the lane's saturation count never falls without ``rst_n``
+   * - watchdog
+     - any run fails after 20,000 cycles without a transfer at either port or on the ring, or after 600,000 cycles in all
+
+A failure prints ``BENCH FAIL``, the run, the cycle and the first difference (beat number, expected and actual side-band, and the slot and LLR of the first differing LLR), and ends the run. A run that passes ends with ``BENCH PASS``.
+
+Figures
+-------
+
+The workload run measures the throughput as the REs taken at the equalizer port (slots in use, holes included) divided by the cycles from the first beat taken to the last, with ``cw_ready`` high throughout. It prints ``FIGURE re_per_cycle``. The specification's bound is 7.975 REs a cycle (9.8 GRE/s at 1,228.8 MHz). The data REs delivered per cycle are printed beside it for information.
+
+The latency run pairs each symbol's last beat taken at the equalizer port with the first cycle in which that symbol's last output beat is offered, and prints the largest difference over all symbols as ``FIGURE latency_cycles``. Every symbol of that case is taken with no apply pending, with ``cw_ready`` high and an idle gap of 60 cycles after it. The specification's bound is 22 cycles.
+
+Runs
+----
+
+Each run is selected by ``+test`` and reads its cases from ``tests/cases/``. The sign-off command runs the list below from the project's root, with ``+period_ns=0.8138`` added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - plusargs
+     - what the run does
+     - covers
+   * - ``+test=workload``
+     - 6,336 beats of eight interleaved carriers (66 PRBs, 2 layers, all five modulation orders, DMRS and PTRS holes) with no gap and ``cw_ready`` high; throughput figure and the power activity
+     - R3, S6
+   * - ``+test=latency``
+     - single symbols with idle gaps: a one-PRB first symbol, RE counts that are not a multiple of 16, symbols without data REs; latency figure
+     - R2, R4, R9
+   * - ``+test=modes``
+     - every Qm with every Nl, DMRS comb, PTRS, CSI-RS at density 0.5, interleaved VRB-to-PRB mapping over 24 PRBs, a bandwidth part with a short first bundle, reserved descriptor bits set
+     - R5, R6, S3, S6
+   * - ``+test=modes +seed=5``
+     - the same with random input gaps and output stalls
+     - R5, R6
+   * - ``+test=saturation``
+     - saturating REs of every Qm under c_init values whose first Gold bits are one, then a snapshot of every lane's counters compared with the model's counts
+     - R1
+   * - ``+test=stalls +seed=2``
+     - a full 273-PRB symbol and back-to-back codewords on one context behind a 3,000-cycle ``cw_ready`` stall, an apply during the stall, then random stalls and gaps
+     - R4, R7, S2
+   * - ``+test=apply +seed=3``
+     - Qm and Nl changed in mid-codeword under eight carriers, a codeword right after its apply, a profile update, two applies before a codeword, an empty first symbol
+     - S1, S4
+   * - ``+test=ring``
+     - register map, packets beyond the last stop and back to back, an apply held pending by an open symbol, snapshots of every lane, ``rst_n`` alone
+     - S5
+   * - ``+test=reset_main``
+     - ``rst_n`` alone in mid-traffic, then ``rst_n`` at every ``clk`` offset across an apply and at every fourth across snapshots of lanes 0 and 7
+     - R7, R8, S5
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` alone at every ring cycle of snapshots and applies, with traffic running, at symbol boundaries and inside symbols
+     - R7, S5
+   * - ``+test=reset_both +seed=4``
+     - both resets from a random state with data in flight, then idle, then both again with the next traffic offered at once
+     - R8, S5
+
+Findings R10 to R13 concern size, timing and layout and are covered by synthesis, sign-off timing and the placed design, not by the testbench.
+
+The two cases of a reset run (``NAME_a`` and ``NAME_b``) are the traffic before and after the reset. Each reset is asserted for exactly its minimum length (16 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for ``ring_rst_n``), and the first equalizer beat or ring packet after it is offered in the first cycle after the reset ends. For the equalizer port that is the first cycle after ``rst_n`` rises, and the beat waits for ``eq_ready``. The ring has no flow control and leaves reset four ``ring_clk`` cycles after ``ring_rst_n`` rises, so the first ring packet is offered in the fifth.
+
+``+test=reset_main`` stops the input halfway through its first case and asserts ``rst_n`` with the next beat offered, which must not be taken. ``STATUS`` must then read 0x0002, and the second case, which starts in the reset configuration, is checked beat for beat. An INFO read is in flight on the ring during the reset. In the sweep that follows, ``rst_n`` is asserted from 0 to 119 ``clk`` cycles after an ``APPLY`` write enters the ring. Whatever the outcome, ``apply_pending`` must clear and the next apply must clear ``config_lost``. The same is done with snapshots, after which both lane counters must read zero.
+
+``+test=reset_ring`` never asserts ``rst_n``, so the whole case is checked beat for beat through every ring reset. Every apply that the testbench adds uses the mask of the contexts and profiles whose registers were last applied unchanged, so it copies the values already in use and cannot change the expected output. Its sweep has three parts:
+
+- snapshots of lanes 0 and 7 cut by ``ring_rst_n`` at every ring cycle of the handshake while traffic runs. ``SATURATIONS`` must read zero in the first cycle after the reset and the next snapshot must work.
+- with the input paused at a symbol boundary, one or two complete applies (so the count of completed applies alternates between odd and even), then an apply cut at ring cycle 0 to 13. The testbench then scrambles the masks of the profile used by the next symbol, resets the ring with no request pending, restores the masks and sends the symbol, which shows any false apply.
+- with the input paused inside a symbol, an apply cut the same way while it waits for the boundary. After each cut the next apply must be taken and held pending.
+
+``STATUS`` must read 0x0000 in the first cycle after every ring reset. The final apply of the case changes a context and is checked through the traffic that follows.
+
+``+test=reset_both`` stops its first case at a random beat, waits a random number of cycles, and asserts both resets at minimum length. It then checks ``STATUS`` (0x0002), ``INFO``, the configuration registers, which keep their values, and 200 cycles without output. It asserts both resets again and offers the second case's first beat in the first cycle after ``rst_n`` ends.
+
+Readings of the specification
+------------------------------
+
+The testbench settles the following points, which :doc:`interface` leaves open.
+
+- ``eq_ready``, ``cw_valid`` and ``ring_out_valid`` must be low while their reset is low. Because the resets pass a two-stage synchronizer and a reset register before any output flop, the first four cycles of a reset are not checked.
+- A packet addressed beyond the last stop may come back with its hop count unchanged or lowered by nine, one for each stop. ``done``, address, direction and data must be unchanged.
+- ``APPLY`` and ``SNAPSHOT`` read zero.
+- ``config_lost`` is read four ring cycles after ``rst_n`` rises, to allow for its synchronizer.
+- ``ring_rst_n`` alone leaves ``config_lost`` as it was.
+
+Case files
+----------
+
+The generator ``model/gen_cases.py`` writes each case NAME as ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``. Both are read with ``$readmemh``, begin with the comment line ``// generated by model/gen_cases.py``, and are never edited by hand. The model starts from the power-up state, so a case writes and applies every register it relies on, or uses the reset configuration (c_init 0, Qm / 2 = 1, Nl = 1, profiles without holes).
+
+The command file holds one 320-bit word (80 hex digits) per line, with the operation in bits [319:316].
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - op
+     - name
+     - operand and action
+   * - 0
+     - END
+     - end of the case
+   * - 1
+     - BEAT
+     - [287:0] = {``eq_desc``, ``eq_sinr``, ``eq_q``, ``eq_i``} with ``eq_i`` in [95:0]; offered until taken
+   * - 2
+     - RING_WRITE
+     - [31:0] = {header, data}; the packet is sent and must return with ``done`` set
+   * - 3
+     - APPLY
+     - [8:0] = {profiles, context mask}; written to ``APPLY``, then ``STATUS`` is polled until ``apply_pending`` is zero
+   * - 4
+     - IDLE
+     - [31:0] cycles with ``eq_valid`` low
+   * - 5
+     - OUT_STALL
+     - [31:0] cycles of ``cw_ready`` low, from now, while the input side goes on
+   * - 6
+     - WAIT_DRAIN
+     - wait until every symbol taken so far has left the codeword port
+   * - 7
+     - SNAPSHOT
+     - [3:0] lane; ``SNAPSHOT`` of that lane is written and ``LANE_STATUS`` polled until ``snapshot_pending`` is zero
+   * - 8
+     - RING_EXPECT
+     - [31:0] = {header, value}; a read of the header's stop and address must return the value
+
+The expected file holds one output beat per line as a 512-bit word (128 hex digits). A line with bit 511 clear, or the end of the file, ends the list.
+
+.. list-table:: Expected beat
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - [479:0]
+     - ``cw_llr``
+   * - [483:480]
+     - ``cw_count``
+   * - [486:484]
+     - ``cw_qm``
+   * - [489:487]
+     - ``cw_context``
+   * - [490], [491]
+     - ``cw_first``, ``cw_last``
+   * - [492], [493]
+     - ``cw_codeword_first``, ``cw_codeword_last``
+   * - [510:494]
+     - zero
+   * - [511]
+     - one

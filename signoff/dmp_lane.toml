@@ -1,0 +1,61 @@
+include = "signoff/dmp_lane.limits.toml"
+design = "designs/dmp_lane.json"
+
+[files]
+synth = "build/dmp_lane/1_synth.v"
+odb = "build/dmp_lane/6_final.odb"
+gds = "build/dmp_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmp_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmp_lane.shift.sdc"]
+
+# lane port budgets: every lane port is registered at the lane edge, and the spine owns the wire
+[[timing.port]]
+name = ["re_*", "gold_*", "word_*", "bank_ready", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# status counters cross to the ring domain as held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.*"]
+reason = "counter copies are held stable from the clk-side copy until the ring side sees the acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
