@@ -687,6 +687,9 @@ def ring():
 
 
 def main():
+    global CASE_DIR
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASE_DIR = sys.argv[2]
     os.makedirs(CASE_DIR, exist_ok=True)
     workload()
     latency()

@@ -1,0 +1,170 @@
+THREADS ?= 8
+RTL_DIR ?= rtl
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+
+LEVELS := dmp_lane dmp_top
+# hardened blocks whose views a level reads
+dmp_top_blocks := dmp_lane
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+comma := ,
+OPENROAD_COMMON := flow/platform.tcl flow/openroad.tcl
+
+.PHONY: all lane top ci-flow check-floorplan check-floorplan-case clean FORCE
+all: lane
+
+lane: $(BUILD)/dmp_lane/2_constraints.ok $(BUILD)/dmp_lane/4_place.odb
+top: $(BUILD)/dmp_top/4_place.odb
+
+# each stage reruns when the content of its inputs changes, not their dates. A stamp holds the inputs'
+# hashes and is rewritten only when they differ. settings are hashed up to the stage's own section, so
+# that a placement setting reruns placement alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; $(if $(3),sed '/^# $(3)$$/$(comma)$$d',cat) $(4); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(1): $(2)"
+	@SETTINGS=flow/settings/$(1).tcl BUILD_DIR=$(@D) THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) \
+	  $(3) > $(@D)/logs/$(2).log 2>&1 || { tail -20 $(@D)/logs/$(2).log; exit 1; }
+endef
+
+define level
+$(1)_views := $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/views.ok)
+$(1)_view_files = $(foreach block,$($(1)_blocks),$$(wildcard $(BUILD)/$(block)/views/*))
+
+$(BUILD)/$(1)/1_synth.stamp: FORCE
+	$$(call stamp,flow/synth.tcl flow/platform.tcl $(RTL),rtl $(RTL) threads $(THREADS),floorplan,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	$$(call run,$(1),1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $$($(1)_views) FORCE
+	$$(call stamp,$$< $$($(1)_view_files) flow/floorplan.tcl flow/floorplan_$(1).tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),power grid,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
+	$$(call run,$(1),2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# every mode's constraints, read on the floorplan once its scan flops are in
+$(BUILD)/$(1)/2_constraints.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$< flow/constraints.tcl $(OPENROAD_COMMON) $$(wildcard constraints/$(1)*.sdc),,power grid,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/2_constraints.ok: $(BUILD)/$(1)/2_constraints.stamp
+	$$(call run,$(1),2_constraints_func,MODE=func $(OPENROAD) flow/constraints.tcl)
+	$$(call run,$(1),2_constraints_shift,MODE=shift $(OPENROAD) flow/constraints.tcl)
+	@touch $$@
+
+$(BUILD)/$(1)/3_pdn.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$< flow/pdn.tcl flow/pdn_$(1).tcl $(OPENROAD_COMMON),threads $(THREADS),placement,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp
+	$$(call run,$(1),3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/$(1)/4_1_global.stamp: $(BUILD)/$(1)/3_pdn.odb $$($(1)_views) FORCE
+	$$(call stamp,$$< $$($(1)_view_files) flow/place_global.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/4_1_global.stamp
+	$$(call run,$(1),4_1_global,$(OPENROAD) flow/place_global.tcl)
+
+$(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/4_1_global.odb $$($(1)_views) FORCE
+	$$(call stamp,$$< $$($(1)_view_files) flow/place.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
+	$$(call run,$(1),4_place,$(OPENROAD) flow/place.tcl)
+
+# views of the placed block for the level above, one corner a session
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$< flow/views.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,source 4_place,,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/views.ok: $(BUILD)/$(1)/views.stamp
+	$$(call run,$(1),views_SS,CORNER=SS VIEW_SOURCE=4_place $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_TT,CORNER=TT VIEW_SOURCE=4_place $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_FF,CORNER=FF VIEW_SOURCE=4_place $(OPENROAD) flow/views.tcl)
+	@touch $$@
+
+.PHONY: $(1)-synth $(1)-constraints $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-views clean-$(1)
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-constraints: $(BUILD)/$(1)/2_constraints.ok
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-global: $(BUILD)/$(1)/4_1_global.odb
+$(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-views: $(BUILD)/$(1)/views.ok
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+# checks
+FLOORPLAN_DB ?= $(BUILD)/dmp_lane/4_place.odb
+FLOORPLAN_SETTINGS ?= flow/settings/dmp_lane.tcl
+
+GLOBAL_ONLY ?= 0
+
+check-floorplan:
+	SETTINGS=$(FLOORPLAN_SETTINGS) DB=$(FLOORPLAN_DB) GLOBAL_ONLY=$(GLOBAL_ONLY) $(OPENROAD) scripts/check_floorplan.tcl
+
+# a wrong settings file must fail the check
+check-floorplan-case: $(FLOORPLAN_DB)
+	@if SETTINGS=tests/cases/pin_on_wrong_edge.tcl DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/check_floorplan_case.log; echo "check_floorplan caught the wrong edge"; \
+	fi
+
+ci-flow: $(BUILD)/dmp_lane/2_constraints.ok $(BUILD)/dmp_lane/4_1_global.odb
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/dmp_lane/4_1_global.odb GLOBAL_ONLY=1
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:
+
+# verification and continuous integration
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 6
+PYTHON ?= python3
+
+.PHONY: model-test cases cases-check ci ci-function ci-early bench
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# the committed cases must equal the generator's output
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r -q --exclude='pin_on_wrong_edge.tcl' $(BUILD)/cases tests/cases
+	$(PYTHON) model/dmp_model.py tests/cases/*.stim
+
+bench:
+	$(SIGNOFF) run signoff/dmp_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top -j $(SIGNOFF_JOBS)
+
+ci-function:
+	$(SIGNOFF) run signoff/dmp_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lane -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dmp_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top -j $(SIGNOFF_JOBS)
+
+ci-early: $(BUILD)/dmp_lane/4_1_global.odb $(BUILD)/dmp_top/1_synth.v
+	$(SIGNOFF) run signoff/dmp_lane.toml --early $(BUILD)/dmp_lane/4_1_global.odb --out $(BUILD)/signoff/ci_lane_early -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dmp_top.toml --early $(BUILD)/dmp_top/1_synth.v --out $(BUILD)/signoff/ci_top_early -j $(SIGNOFF_JOBS)
+
+ci: model-test cases-check ci-function ci-flow check-floorplan-case ci-early
+
+# layout pictures for the documents, from a stage's database
+PICTURE_STAGE ?= 4_place
+KLAYOUT ?= klayout
+
+.PHONY: pictures
+pictures: $(BUILD)/dmp_lane/$(PICTURE_STAGE).odb $(BUILD)/dmp_top/$(PICTURE_STAGE).odb
+	@mkdir -p $(BUILD)/pictures doc/images
+	for level in dmp_lane dmp_top; do \
+	  echo "read_db $(BUILD)/$$level/$(PICTURE_STAGE).odb" > $(BUILD)/pictures/$$level.tcl; \
+	  echo "write_def $(BUILD)/pictures/$$level.def" >> $(BUILD)/pictures/$$level.tcl; \
+	  $(OPENROAD) $(BUILD)/pictures/$$level.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	done
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/pictures/dmp_lane.def \
+	  -rd png_file=doc/images/dmp_lane_$(PICTURE_STAGE).png -rd width=400 -rd height=480
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/pictures/dmp_top.def \
+	  -rd extra_lefs=$(abspath $(BUILD)/dmp_lane/views/dmp_lane.lef) \
+	  -rd png_file=doc/images/dmp_top_$(PICTURE_STAGE).png -rd width=640 -rd height=416

@@ -1,0 +1,2 @@
+set mode shift
+source constraints/dmp_lane.sdc

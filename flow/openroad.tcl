@@ -1,0 +1,207 @@
+source flow/platform.tcl
+source $::env(SETTINGS)
+set out $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+proc read_views {corner} {
+  global tech_lef vt_flavours macro_masters
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs $vt_flavours] [macro_lefs $macro_masters] [block_lefs]] {
+    read_lef $lef
+  }
+  foreach lib [concat [cell_libs $vt_flavours $corner] [macro_libs $macro_masters] [block_libs $corner]] {
+    read_liberty $lib
+  }
+}
+
+proc block_lefs {} {
+  global block_views
+  if {![info exists block_views]} {
+    return {}
+  }
+  return [glob $block_views/*.lef]
+}
+
+proc block_libs {corner} {
+  global block_views
+  if {![info exists block_views]} {
+    return {}
+  }
+  return [glob $block_views/*_$corner.lib]
+}
+
+# an SDC name that matches nothing is an error here, where sta would only warn.
+proc read_constraints {mode} {
+  global design
+  set sdc constraints/$design.$mode.sdc
+  utl::redirectStringBegin
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
+  if {$unmatched} {
+    error "$sdc: $unmatched names match nothing"
+  }
+
+  # the flow times scan_en in func too, where sign-off holds it low. its tree then gets built and the
+  # shift paths get hold repair. four main periods are allowed, since only the shift mode needs it.
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+    set_max_delay [expr {4 * [get_property [get_clocks clk] period]}] -from [get_ports scan_en]
+  }
+}
+
+# endpoints named in unstitched_outputs are passed over until the scan chains are stitched, since a
+# lane's chain output has no timing arc before then.
+proc check_constrained {} {
+  global unstitched_outputs
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  set faults {}
+  foreach line [split $log "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} {
+      continue
+    }
+    set passed 0
+    foreach pattern $unstitched_outputs {
+      if {[string match $pattern $name]} {
+        set passed 1
+      }
+    }
+    if {!$passed} {
+      lappend faults $name
+    }
+  }
+  if {[llength $faults]} {
+    error "check_setup found unconstrained or unclocked logic: [lrange $faults 0 9]"
+  }
+}
+
+proc set_layers {} {
+  global min_route_layer max_route_layer min_clock_layer route_adjustment rc_script
+  source $rc_script
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+}
+
+proc report_timing_summary {file} {
+  set channel [open $file w]
+  foreach {label value} [list \
+      "worst setup slack (ps)" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+      "total negative setup slack (ps)" [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+      "setup endpoints failing" [sta::endpoint_violation_count max]] {
+    puts $channel "$label: $value"
+  }
+  close $channel
+}
+
+proc report_vt_mix {file} {
+  set counts {L 0 R 0 SL 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
+      dict incr counts $tag
+      incr total
+    }
+  }
+  set channel [open $file w]
+  dict for {tag count} $counts {
+    puts $channel [format "%-4s %6d cells %5.1f%%" [dict get {L LVT R RVT SL SLVT} $tag] $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  close $channel
+}
+
+proc report_utilization {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "core area: %.1f um2" $core_area]
+  puts $channel [format "macro area: %.1f um2" $macros]
+  puts $channel [format "cell area: %.1f um2" $cells]
+  puts $channel [format "utilization: %.1f%%" [expr {100 * ($macros + $cells) / $core_area}]]
+  close $channel
+}
+
+# macros must lie fixed inside the core, on the manufacturing grid and apart from each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macro placement: [join [lsort -unique $faults] {; }]"
+  }
+}
+
+# every supply pin must be on a net after cells are added, and each supply net whole. the grid check
+# reaches every placed cell, so it waits for legal placement.
+proc check_supplies {report_prefix {grid 1}} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins are unconnected, such as [lrange $loose 0 4]"
+  }
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net -error_file ${report_prefix}_$net.rpt
+    }
+  }
+}

@@ -1,0 +1,59 @@
+set design dmp_lane
+set sram_master fakeram_256x128
+set macro_masters [list $sram_master]
+set black_boxes {}
+set black_box_macros {}
+
+# synthesis
+set vt_flavours {LVT RVT SLVT}
+set synth_period_ps 813.8
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+# the platform's list, plus DFFHQx4, which has no scan twin
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# repair may size the scan flops once they are in
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 1.2
+# placed cell area behind the outline, a trial figure until the outline is fixed at RTL freeze
+set cell_area_um2 2300
+set core_margin_um 1.08
+set die_step_x_um 0.432
+set die_step_y_um 0.54
+set sram_halo_um 2.0
+set sram_gap_center_um 0.0
+set scan_exclude {}
+set scan_chains {clk 2 ring_clk 1}
+set unstitched_outputs {}
+
+# pins, in order west to east on the spine edge and south to north on the side edges
+set pin_layers {south M5 west M4 east M4}
+set pin_groups {
+  south inputs {re_valid re_i* re_q* re_sinr* re_qm* re_context* re_restart re_symbol_end gold_valid gold_context* gold_state* rst_n scan_en}
+  south tap {clk}
+  south outputs {ring_clk ring_rst_n word_valid word_data* bank_ready word_credit}
+  west side {ring_in_valid ring_in_data* scan_in*}
+  east side {ring_out_valid ring_out_data* scan_out*}
+}
+set side_pin_band {0.15 0.85}
+
+# power grid
+set pdn_pin_layer M5
+set rail_width_um 0.018
+set strap_layer M5
+set strap_width_um 0.12
+set strap_spacing_um 0.072
+set strap_pitch_um 5.4
+set strap_offset_um 0.3
+
+# placement
+set min_route_layer M2
+set max_route_layer M5
+set min_clock_layer M4
+set route_adjustment 0.25
+set place_density 0.62
+set max_fanout 24
+set legalize_reach_um {60 100}
+set setup_margin_ps 0
+set repair_max_utilization 80

@@ -1,0 +1,60 @@
+set design dmp_top
+set macro_masters {}
+set black_boxes {dmp_lane}
+# kit macros inside the black boxes, read only so that the RTL elaborates
+set black_box_macros {fakeram_256x128}
+set block_master dmp_lane
+set block_views [file dirname $::env(BUILD_DIR)]/dmp_lane/views
+
+# synthesis
+set vt_flavours {LVT RVT SLVT}
+set synth_period_ps 813.8
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+# the platform's list, plus DFFHQx4, which has no scan twin
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# repair may size the scan flops once they are in
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
+
+# floorplan
+set spine_height_um 40.0
+set lane_channel_um 10.0
+set edge_margin_um 2.16
+set lane_halo_um 1.0
+# the reset synchronizers' own stages stay off the chains
+set scan_exclude {u_main_reset.u_stages.* u_main_reset.pin_synced_n* u_ring_reset.u_stages.* u_ring_reset.pin_synced_n*}
+set scan_chains {clk 2 ring_clk 1}
+set unstitched_outputs {scan_out*}
+
+# pins, in order south to north on the side edges and west to east on the south edge
+set pin_layers {west {M4 M6} east {M4 M6} south {M5 M7}}
+set pin_groups {
+  west spine {eq_valid eq_ready eq_desc* eq_sinr* eq_i* eq_q*}
+  east spine {cw_valid cw_ready cw_count* cw_qm* cw_context* cw_first cw_last cw_codeword_first cw_codeword_last cw_llr*}
+  south ring {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+  south tap {clk}
+  south reset {rst_n}
+  south scan {scan_en scan_mode scan_in* scan_out*}
+}
+
+# power grid
+set rail_width_um 0.018
+set strap_layer M5
+set strap_width_um 0.12
+set strap_spacing_um 0.072
+set strap_pitch_um 5.4
+set strap_offset_um 0.3
+set mesh_width_um 1.6
+set mesh_spacing_um 0.4
+set mesh_pitch_um 20.0
+
+# placement
+set min_route_layer M2
+set max_route_layer M7
+set min_clock_layer M4
+set route_adjustment 0.25
+set place_density 0.60
+set max_fanout 24
+set legalize_reach_um {60 60}
+set setup_margin_ps 0
+# the lanes alone fill about 82% of the core
+set repair_max_utilization 98

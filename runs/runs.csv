@@ -1,0 +1,9 @@
+run,level,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,slvt_pct,record
+lane-interim-1,dmp_lane,interim,4_place,33.3,0,,6728,,1274,46.2,7.9,lane_channel_congestion.rst
+lane-interim-2,dmp_lane,interim,4_place (DPL-0036),,,,,,,,,lane_channel_legalization.rst
+lane-interim-3,dmp_lane,interim,4_place,41.0,0,,0,,1283,46.2,7.4,lane_channel_legalization.rst
+lane-rtl-1,dmp_lane,rtl,4_place,1.1,0,,0,,1825,49.9,5.5,lane_first_rtl.rst
+lane-rtl-2,dmp_lane,rtl,4_place,82.1,0,,0,,1824,49.9,6.8,lane_first_rtl.rst
+top-rtl-1,dmp_top,rtl,4_place (RSZ-0025),-4228.4,-71680.4,,,,,,,top_first_placement.rst
+top-rtl-2,dmp_top,rtl,4_place,-10.3,-61.1,,0,,6735,86.2,13.5,top_first_placement.rst
+top-rtl-3,dmp_top,rtl,4_place,-10.9,-39.2,,0,,6720,86.2,17.4,top_first_placement.rst
