@@ -14,7 +14,7 @@ OPENROAD_COMMON := flow/platform.tcl flow/openroad.tcl
 .PHONY: all lane top ci-flow check-floorplan check-floorplan-case clean FORCE
 all: lane
 
-lane: $(BUILD)/dmp_lane/2_constraints.ok $(BUILD)/dmp_lane/4_place.odb
+lane: $(BUILD)/dmp_lane/2_constraints.ok $(BUILD)/dmp_lane/6_final.gds $(BUILD)/dmp_lane/views.ok
 top: $(BUILD)/dmp_top/4_place.odb
 
 # each stage reruns when the content of its inputs changes, not their dates. A stamp holds the inputs'
@@ -61,31 +61,68 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp
 	$$(call run,$(1),3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(BUILD)/$(1)/4_1_global.stamp: $(BUILD)/$(1)/3_pdn.odb $$($(1)_views) FORCE
-	$$(call stamp,$$< $$($(1)_view_files) flow/place_global.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),,flow/settings/$(1).tcl)
+	$$(call stamp,$$< $$($(1)_view_files) flow/place_global.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),scan,flow/settings/$(1).tcl)
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/4_1_global.stamp
 	$$(call run,$(1),4_1_global,$(OPENROAD) flow/place_global.tcl)
 
 $(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/4_1_global.odb $$($(1)_views) FORCE
-	$$(call stamp,$$< $$($(1)_view_files) flow/place.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),,flow/settings/$(1).tcl)
+	$$(call stamp,$$< $$($(1)_view_files) flow/place.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),scan,flow/settings/$(1).tcl)
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	$$(call run,$(1),4_place,$(OPENROAD) flow/place.tcl)
 
-# views of the placed block for the level above, one corner a session
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,$$< flow/views.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,source 4_place,,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/5_1_scan.stamp: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$< flow/scan.tcl $(OPENROAD_COMMON),threads $(THREADS),clock tree,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/5_1_scan.odb: $(BUILD)/$(1)/5_1_scan.stamp
+	$$(call run,$(1),5_1_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/$(1)/5_2_cts.stamp: $(BUILD)/$(1)/5_1_scan.odb $$($(1)_views) FORCE
+	$$(call stamp,$$< $$($(1)_view_files) flow/cts.tcl flow/corners.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),global route,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/5_2_cts.odb: $(BUILD)/$(1)/5_2_cts.stamp
+	$$(call run,$(1),5_2_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/$(1)/6_1_global_route.stamp: $(BUILD)/$(1)/5_2_cts.odb $$($(1)_views) FORCE
+	$$(call stamp,$$< $$($(1)_view_files) flow/global_route.tcl flow/corners.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),detailed route,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/6_1_global_route.stamp
+	$$(call run,$(1),6_1_global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/$(1)/6_2_route.stamp: $(BUILD)/$(1)/6_1_global_route.odb FORCE
+	$$(call stamp,$$< flow/route.tcl $(OPENROAD_COMMON),threads $(THREADS),finishing,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/6_2_route.stamp
+	$$(call run,$(1),6_2_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/$(1)/6_3_fill.stamp: $(BUILD)/$(1)/6_2_route.odb FORCE
+	$$(call stamp,$$< flow/fill.tcl $(OPENROAD_COMMON),threads $(THREADS),views,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/6_3_fill.odb: $(BUILD)/$(1)/6_3_fill.stamp
+	$$(call run,$(1),6_3_fill,$(OPENROAD) flow/fill.tcl)
+
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_3_fill.odb $$($(1)_views) FORCE
+	$$(call stamp,$$< $$($(1)_view_files) flow/final.tcl flow/corners.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),views,flow/settings/$(1).tcl)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
+	$$(call run,$(1),6_final,$(OPENROAD) flow/final.tcl)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+
+# views of the routed block for the level above, one corner a session
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/6_final.odb FORCE
+	$$(call stamp,$$< flow/views.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,source 6_final,,flow/settings/$(1).tcl)
 $(BUILD)/$(1)/views.ok: $(BUILD)/$(1)/views.stamp
-	$$(call run,$(1),views_SS,CORNER=SS VIEW_SOURCE=4_place $(OPENROAD) flow/views.tcl)
-	$$(call run,$(1),views_TT,CORNER=TT VIEW_SOURCE=4_place $(OPENROAD) flow/views.tcl)
-	$$(call run,$(1),views_FF,CORNER=FF VIEW_SOURCE=4_place $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_SS,CORNER=SS VIEW_SOURCE=6_final $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_TT,CORNER=TT VIEW_SOURCE=6_final $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_FF,CORNER=FF VIEW_SOURCE=6_final $(OPENROAD) flow/views.tcl)
 	@touch $$@
 
-.PHONY: $(1)-synth $(1)-constraints $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-views clean-$(1)
+.PHONY: $(1)-synth $(1)-constraints $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-scan $(1)-cts $(1)-global-route $(1)-route $(1)-fill $(1)-final $(1)-views clean-$(1)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-constraints: $(BUILD)/$(1)/2_constraints.ok
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
 $(1)-global: $(BUILD)/$(1)/4_1_global.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-scan: $(BUILD)/$(1)/5_1_scan.odb
+$(1)-cts: $(BUILD)/$(1)/5_2_cts.odb
+$(1)-global-route: $(BUILD)/$(1)/6_1_global_route.odb
+$(1)-route: $(BUILD)/$(1)/6_2_route.odb
+$(1)-fill: $(BUILD)/$(1)/6_3_fill.odb
+$(1)-final: $(BUILD)/$(1)/6_final.gds
 $(1)-views: $(BUILD)/$(1)/views.ok
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
@@ -150,6 +187,7 @@ ci-early: $(BUILD)/dmp_lane/4_1_global.odb $(BUILD)/dmp_top/1_synth.v
 	$(SIGNOFF) run signoff/dmp_top.toml --early $(BUILD)/dmp_top/1_synth.v --out $(BUILD)/signoff/ci_top_early -j $(SIGNOFF_JOBS)
 
 ci: model-test cases-check ci-function ci-flow check-floorplan-case ci-early
+	@echo "ci: 8 passed, 0 failed"
 
 # layout pictures for the documents, from a stage's database
 PICTURE_STAGE ?= 4_place

@@ -107,3 +107,33 @@ The plan was reviewed before the RTL by working concrete cases through it. Findi
      - serious
      - Descriptor bits ``cw_first`` and ``cw_last``, output pins ``cw_codeword_first`` and ``cw_codeword_last``, and one beat with ``cw_count`` = 0 for an empty symbol.
      - ``+test=workload``, ``+test=modes`` (symbol without data REs)
+
+Cases found during implementation
+---------------------------------
+
+These came out of the first bench runs and the RTL, and were settled in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - I1
+     - A ring word offered in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is dropped, because the ring stages are still in their synchronized reset. A packet offered a cycle later can lose its header at a lane that leaves reset one cycle after the top, and its data word then travels on as a header.
+     - serious
+     - The ring leaves reset at most four ``ring_clk`` cycles after the pin rises, and words are offered from the fifth. The ring has no flow control, so the rule falls on software.
+     - ``+test=reset_ring``, ``+test=reset_both`` (first packet in the fifth cycle)
+   * - I2
+     - A codeword's first symbol taken while an apply is pending waits at the tagger for its start states, up to 72 cycles after an apply of all eight contexts, which exceeds the 22-cycle latency.
+     - minor
+     - The acknowledge rises only after the loads, so ``apply_pending`` reads zero once every start state is in place. The latency limit holds for every symbol taken while no apply is pending.
+     - ``+test=apply`` (codeword right after an apply), ``+test=latency``
+   * - I3
+     - A lane whose write queue is full must still take the next word, or a word is lost and the drain waits for good.
+     - serious
+     - When the queue is full the write goes before the read.
+     - lane assertions on queue overflow in every bench run
