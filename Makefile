@@ -160,7 +160,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 
-.PHONY: model-test cases cases-check ci ci-function ci-early bench
+.PHONY: model-test cases cases-check ci ci-function ci-early bench xcheck
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -172,7 +172,8 @@ cases:
 cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q --exclude='pin_on_wrong_edge.tcl' $(BUILD)/cases tests/cases
+	for file in $(BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	for file in tests/cases/*.stim tests/cases/*.exp; do test -f $(BUILD)/cases/$$(basename $$file) || { echo "$$file has no generator"; exit 1; }; done
 	$(PYTHON) model/dmp_model.py tests/cases/*.stim
 
 bench:
@@ -186,8 +187,16 @@ ci-early: $(BUILD)/dmp_lane/4_1_global.odb $(BUILD)/dmp_top/1_synth.v
 	$(SIGNOFF) run signoff/dmp_lane.toml --early $(BUILD)/dmp_lane/4_1_global.odb --out $(BUILD)/signoff/ci_lane_early -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dmp_top.toml --early $(BUILD)/dmp_top/1_synth.v --out $(BUILD)/signoff/ci_top_early -j $(SIGNOFF_JOBS)
 
-ci: model-test cases-check ci-function ci-flow check-floorplan-case ci-early
-	@echo "ci: 8 passed, 0 failed"
+# four-state reset check in Icarus; XCHECK_DEFINES=-DXCHECK_NO_RESET shows it failing
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -gno-assertions $(XCHECK_DEFINES) -s reset_xcheck -o $(BUILD)/xcheck/reset_xcheck.vvp \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeram_256x128.sv \
+	  $(RTL) tb/reset_xcheck.sv > $(BUILD)/xcheck/compile.log 2>&1 || { tail -20 $(BUILD)/xcheck/compile.log; exit 1; }
+	vvp -n $(BUILD)/xcheck/reset_xcheck.vvp
+
+ci: model-test cases-check xcheck ci-function ci-flow check-floorplan-case ci-early
+	@echo "ci: 9 passed, 0 failed"
 
 # layout pictures for the documents, from a stage's database
 PICTURE_STAGE ?= 4_place

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before the RTL by working concrete cases through it. Findings R1 to R13 come from the review of the architecture plan, and S1 to S6 from the second review. Each fix stands in :doc:`specification` or :doc:`interface`. Testbench runs are named by their plusarg and flow runs by their report.
+The table holds the findings on the plan, each with the concrete case that fails. R1 to R13 come from the review of the architecture plan, S1 to S6 from a second review of the plan, and I1 to I3 (below) from bringing up the testbench. Each fix stands in :doc:`specification` or :doc:`interface`. Testbench runs are named by their plusarg and flow runs by their report.
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,7 @@ Each run is selected by ``+test`` and reads its cases from ``tests/cases/``. The
      - single symbols with idle gaps: a one-PRB first symbol, RE counts that are not a multiple of 16, symbols without data REs; latency figure
      - R2, R4, R9
    * - ``+test=modes``
-     - every Qm with every Nl, DMRS comb, PTRS, CSI-RS at density 0.5, interleaved VRB-to-PRB mapping over 24 PRBs, a bandwidth part with a short first bundle, reserved descriptor bits set
+     - every Qm with every Nl, DMRS comb, PTRS, CSI-RS at density 0.5, interleaved VRB-to-PRB mapping over 24 PRBs, a bandwidth part with a short first bundle, reserved descriptor bits set, then the corner case below
      - R5, R6, S3, S6
    * - ``+test=modes +seed=5``
      - the same with random input gaps and output stalls
@@ -116,6 +116,38 @@ The two cases of a reset run (``NAME_a`` and ``NAME_b``) are the traffic before 
 ``STATUS`` must read 0x0000 in the first cycle after every ring reset. The final apply of the case changes a context and is checked through the traffic that follows.
 
 ``+test=reset_both`` stops its first case at a random beat, waits a random number of cycles, and asserts both resets at minimum length. It then checks ``STATUS`` (0x0002), ``INFO``, the configuration registers, which keep their values, and 200 cycles without output. It asserts both resets again and offers the second case's first beat in the first cycle after ``rst_n`` ends.
+
+The corner case
+---------------
+
+Both ``modes`` runs go on with the case ``corners`` once the modes case has drained. It writes and applies every context and profile it uses, so it does not depend on what ran before. It has four parts:
+
+- symbols of 1 to 40 subcarriers on all eight contexts (Nl of 1 to 4), most of which end inside their last RB, so that last beats of every count from 1 to 8 start at many subcarrier and layer offsets. Half of them have no holes, so that a slot at or above ``count`` would show if it were taken. The first 1,200 cycles run behind a ``cw_ready`` stall.
+- 120 symbols of two to four beats behind a 2,500-cycle stall. The symbol records run out long before the banks do, so ``eq_ready`` is held low by the records alone.
+- 1,920 one-beat symbols of eight REs (``sym_first`` and ``sym_last`` on one beat, ``count`` = 8) on the contexts with one, two or four layers. Each gives every lane an RE and an end marker, so every lane writes a bank word in every cycle. Short output stalls of 1 to 32 cycles between runs of 40 symbols move the read pointer against the write pointer, so that the reads meet the writes in the same SRAM and the write queue fills.
+- a codeword of each Qm (contexts 0 to 4, Nl = 1) in which every lane sees axis values spread evenly over the whole 12-bit range on both axes, every fourth value for QPSK to 256-QAM and every second for 1024-QAM, with scales of 192 to 255 for 60% of the REs and 1 to 255 for the rest. Every threshold region of every level is crossed in every lane, including the values a few steps from each breakpoint.
+
+While the corner case runs, the testbench writes ``APPLY`` again and again with the mask of the contexts and profiles applied unchanged, from the case's last ring command to its end, with 20 to 220 cycles between applies. The copies then meet beats in flight, which fill the ingress skid, and codeword starts meet their contexts' start-state loads at the tagger. The run fails if no such apply was made. After the case, a snapshot of every lane must show a nonzero ``CONFLICTS`` count, since the one-beat symbols make reads and writes meet in one SRAM in every lane.
+
+Mutants that no test can catch
+------------------------------
+
+The following mutants change no output that a run can reach within the interface, and stay survivors whenever they are drawn.
+
+An inverted clock at the clock gate of one symbol-record entry writes that entry at the falling edge of the cycle in which it is pushed, half a cycle early. The data is the same, because the push and the record both leave flops. The entry is read only after the FIFO's count has risen at the next rising edge, so the early value is never used.
+
+The count-record term of the ingress room (``count_count`` against the record limit) makes a difference of one symbol. The count FIFO holds at most one record more than the start FIFO (that of the symbol being drained), so without the term ``eq_ready`` stays high for one more symbol when the records run out, and neither FIFO comes near overflow. :doc:`interface` leaves the number of records free, so no test may depend on it.
+
+A snapshot start that no longer asks for the data word of its packet differs only for a header without its data word, which the ring never carries. The high bits of the lane counters and their stop at 0xFFFF are not reached either, because no run brings more than a few thousand saturated REs or a few hundred conflict cycles to a lane.
+
+Four-state reset check
+----------------------
+
+A short Icarus simulation (``tb/reset_xcheck.sv``, module ``reset_xcheck``) checks that the resets alone bring every control output to a known value. Unlike the Verilator runs, it keeps the four-state values of power-up. It builds the RTL of ``dmp_top`` with the ICG model of the ASAP7 platform (from ``$FLOW_HOME/platforms/asap7/verilog/stdcell/``, read at run time) and the SRAM model ``tb/models/fakeram_256x128.sv``, with ``-g2012 -gno-assertions``.
+
+Both resets are low from time zero for exactly their minimum lengths (16 ``clk`` and 8 ``ring_clk`` cycles). ``scan_en`` and ``scan_mode`` are low, ``cw_ready`` is high and ``eq_valid`` and ``ring_in_valid`` are low, while every data input (``eq_i``, ``eq_q``, ``eq_sinr``, ``eq_desc``, ``ring_in_data``, ``scan_in``) stays unknown. From the last cycle of each reset on, ``eq_ready``, ``cw_valid``, ``cw_count``, ``cw_first``, ``cw_last``, ``cw_codeword_first``, ``cw_codeword_last``, ``cw_qm`` and ``cw_context`` are sampled on every rising ``clk`` edge for 300 cycles, and ``ring_out_valid`` on every rising ``ring_clk`` edge for 30 cycles. An unknown or floating bit fails the check, and so does an ``eq_ready`` that never rises in the 300 cycles. It prints ``XCHECK PASS`` or ends with ``$fatal``, so that the simulator exits non-zero.
+
+Built with ``-DXCHECK_NO_RESET``, the simulation holds both resets high from power-up, and the check must fail.
 
 Readings of the specification
 ------------------------------

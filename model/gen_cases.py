@@ -231,8 +231,11 @@ class Case:
     # traffic
 
     def symbol(self, context, rbs, profile=0, cw_first=False, cw_last=False,
-               values=None, reserved=False):
-        """Send one OFDM symbol over the given RBs and return its data RE count."""
+               values=None, reserved=False, length=None):
+        """Send one OFDM symbol over the given RBs and return its data RE count.
+
+        With length, the symbol ends after that many slots, inside its last RB.
+        """
         rng = self.random
         if cw_first and self.pending[context] is not None:
             self.active[context] = self.pending[context]
@@ -248,6 +251,8 @@ class Case:
                 hole = bool((mask >> subcarrier) & 1) or (ptrs and subcarrier == holes.ptrs_sc)
                 for layer in range(settings.nl):
                     slots.append((rb_index, subcarrier, layer, hole))
+        if length is not None:
+            slots = slots[:length]
 
         data = []
         beats = [slots[start:start + LANES] for start in range(0, len(slots), LANES)]
@@ -685,6 +690,90 @@ def ring():
     case.expect_read(4, 0x10)
     return case.write(saturate_every_lane=True)
 
+CORNER_PROFILES = {
+    1: (DMRS_COMB_EVEN, DMRS_COMB_EVEN, NO_PTRS),
+    2: (0x0C0, 0x003, 4),
+    3: (0, 0, 7),
+}
+
+
+def axis_sweep(context_rng, stride):
+    """Axis values spread evenly over the range in every lane, scales leaning to the top."""
+    position = 0
+
+    def values(rng, qm_code):
+        nonlocal position
+        lane, step = position % LANES, position // LANES
+        position += 1
+        i_value = (stride * step + lane) % 4096 - 2048
+        q_value = (1237 * stride * step + 301 * lane) % 4096 - 2048
+        if context_rng.random() < 0.6:
+            scale = context_rng.randint(192, 255)
+        else:
+            scale = context_rng.randint(1, 255)
+        return i_value, q_value, scale
+
+    return values
+
+
+def corners():
+    case = Case("corners", 109)
+    rng = case.random
+    layers = {context: 1 for context in range(5)}
+    layers.update({5: 2, 6: 3, 7: 4})
+    qm_codes = [1, 2, 3, 4, 5, 3, 4, 2]
+    case.configure({context: (make_cinit(rng), qm_codes[context], layers[context])
+                    for context in range(CONTEXTS)}, CORNER_PROFILES)
+    open_codeword = [False] * CONTEXTS
+
+    # a symbol that ends after a whole number of subcarriers, inside its last RB
+    def short_symbol(context, subcarriers, profile):
+        cw_first = not open_codeword[context] or rng.random() < 0.1
+        cw_last = rng.random() < 0.25
+        open_codeword[context] = not cw_last
+        rbs = contiguous_rbs(rng.randrange(40), -(-subcarriers // 12), ptrs_every=2,
+                             ptrs_offset=rng.randrange(2))
+        case.symbol(context, rbs, profile=profile, cw_first=cw_first, cw_last=cw_last,
+                    length=subcarriers * layers[context])
+
+    # last beats of every count at many slot offsets, the first part behind a stall
+    case.out_stall(1200)
+    for subcarriers in range(1, 41):
+        for context in range(CONTEXTS):
+            short_symbol(context, subcarriers, 0 if (subcarriers + context) % 2 else rng.randrange(4))
+
+    # records fill before the banks: symbols of two to four beats under a long stall
+    case.wait_drain()
+    case.out_stall(2500)
+    for _ in range(120):
+        context = rng.randrange(CONTEXTS)
+        short_symbol(context, rng.randint(9, 24) // layers[context] + 1, rng.randrange(4))
+
+    # one-beat symbols with an RE for every lane, so every lane writes a word each cycle.
+    # Context 6 has three layers, which do not fill a beat with whole subcarriers.
+    case.wait_drain()
+    for run in range(48):
+        for _ in range(40):
+            context = rng.choice([0, 1, 2, 3, 4, 5, 7])
+            cw_first = not open_codeword[context] or rng.random() < 0.1
+            open_codeword[context] = rng.random() < 0.8
+            case.symbol(context, contiguous_rbs(rng.randrange(40), 1), cw_first=cw_first,
+                        cw_last=not open_codeword[context], length=LANES)
+        case.out_stall(1 + run % 16 + 16 * (run % 3 == 2))
+
+    # axis values across every threshold region of each Qm in every lane, a codeword of each
+    case.wait_drain()
+    symbol_res = 1200
+    for context in range(5):
+        stride = 2 if context == 4 else 4
+        values = axis_sweep(random.Random(1000 + context), stride)
+        total = LANES * 4096 // stride
+        for start in range(0, total, symbol_res):
+            case.symbol(context, contiguous_rbs(0, 100), cw_first=start == 0,
+                        cw_last=start + symbol_res >= total, values=values,
+                        length=min(symbol_res, total - start))
+    return case.write()
+
 
 def main():
     global CASE_DIR
@@ -701,6 +790,7 @@ def main():
     reset_ring()
     reset_phases("reset_both", 120)
     ring()
+    corners()
 
 
 if __name__ == "__main__":

@@ -931,6 +931,51 @@ module dmp_tb;
     print_throughput();
   endtask
 
+  // applies of unchanged settings while the case streams, so that copies and start-state loads meet
+  // beats already in flight; they start after the case's last ring command and cannot change the output
+  task automatic background_applies(output int count);
+    int last_ring;
+    count = 0;
+    last_ring = 0;
+    for (int index = 0; index < stim_length; index++)
+      if (stim[index][319:316] inside {OP_RING_WRITE, OP_APPLY, OP_SNAPSHOT, OP_RING_EXPECT})
+        last_ring = index;
+    while (stim_pointer <= last_ring)
+      @(posedge clk);
+    while (stim_pointer < stim_length) begin
+      apply(clean_mask());
+      count = count + 1;
+      repeat (20 + random_below(200))
+        @(posedge clk);
+    end
+  endtask
+
+  // the corner case writes and applies every register it uses, so it can follow another case
+  task automatic test_corners();
+    int applies;
+    load_case("corners");
+    fork
+      run_stim(STOP_NONE, 0);
+      background_applies(applies);
+    join
+    wait_all_expected();
+    if (out_index != expected_length)
+      fail($sformatf("%0d output beats, expected %0d", out_index, expected_length));
+    if (applies == 0)
+      fail("no apply met the traffic");
+    $display("corners: %0d applies during traffic", applies);
+
+    // the one-beat symbols make reads and writes meet in one SRAM in every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] count;
+      snapshot(lane);
+      ring_read(1 + lane, ADDRESS_CONFLICTS, count);
+      $display("corners: lane %0d counts %0d conflict cycles", lane, count);
+      if (count == 16'd0)
+        fail($sformatf("lane %0d counted no bank conflict", lane));
+    end
+  endtask
+
   task automatic test_saturation();
     logic [15:0] count;
     int total;
@@ -1552,7 +1597,10 @@ module dmp_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "modes": test_plain("modes");
+      "modes": begin
+        test_plain("modes");
+        test_corners();
+      end
       "saturation": test_saturation();
       "stalls": test_plain("stalls");
       "apply": test_plain("apply");
