@@ -215,3 +215,36 @@ pictures: $(BUILD)/dmp_lane/$(PICTURE_STAGE).odb $(BUILD)/dmp_top/$(PICTURE_STAG
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/pictures/dmp_top.def \
 	  -rd extra_lefs=$(abspath $(BUILD)/dmp_lane/views/dmp_lane.lef) \
 	  -rd png_file=doc/images/dmp_top_$(PICTURE_STAGE).png -rd width=640 -rd height=416
+
+# own checks of the targets that signoff does not measure; a line starting with ! must fail
+OWN_THREADS := -threads 2
+STA ?= sta -no_init -no_splash $(OWN_THREADS) -exit
+
+.PHONY: check-targets-lane check-targets-top check-targets-case flat-timing flat-timing-case scan-shift-lane scan-shift-top scan-shift-case own-checks
+
+check-targets-lane:
+	LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_targets.tcl
+
+check-targets-top: flat-timing
+	LEVEL=dmp_top DB=$(BUILD)/dmp_top/6_final.odb LANE_DB=$(BUILD)/dmp_lane/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_targets.tcl
+
+check-targets-case:
+	! LIMITS=tests/cases/targets_tight.tcl LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_targets.tcl
+
+flat-timing:
+	status=0; for mode in func shift; do for corner in SS FF; do MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; done; done; exit $$status
+
+flat-timing-case:
+	! MODE=func CORNER=SS OUT=$(BUILD)/flat_timing_case LANE_NETLIST=tests/cases/dmp_lane_ports_only.v $(STA) scripts/flat_timing.tcl
+
+scan-shift-lane:
+	LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb scripts/scan_shift.sh
+
+scan-shift-top:
+	LEVEL=dmp_top DB=$(BUILD)/dmp_top/6_final.odb LANE_DB=$(BUILD)/dmp_lane/6_final.odb scripts/scan_shift.sh
+
+scan-shift-case:
+	! CASE=tests/cases/scan_enable_tied.tcl OUT=$(BUILD)/scan_shift/case_enable LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb scripts/scan_shift.sh
+	! CASE=tests/cases/scan_flop_skipped.tcl OUT=$(BUILD)/scan_shift/case_skipped LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb scripts/scan_shift.sh
+
+own-checks: check-targets-lane check-targets-case scan-shift-lane scan-shift-case check-targets-top flat-timing-case scan-shift-top

@@ -63,6 +63,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 if {$mode eq "shift"} {
   set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports scan_en] -add_delay
   set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
+  # scan_en carries a delay against each clock. its copy against the other clock would fall under the crossing bound below with half a period already spent outside, so that copy is held to the shift period instead, the same budget that scan_en has against its own clock.
+  set_max_delay $clk_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk] -ignore_clock_latency
+  set_max_delay $ring_period -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk] -ignore_clock_latency
 }
 
 # crossings

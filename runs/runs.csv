@@ -7,3 +7,5 @@ lane-rtl-2,dmp_lane,rtl,4_place,82.1,0,,0,,1824,49.9,6.8,lane_first_rtl.rst
 top-rtl-1,dmp_top,rtl,4_place (RSZ-0025),-4228.4,-71680.4,,,,,,,top_first_placement.rst
 top-rtl-2,dmp_top,rtl,4_place,-10.3,-61.1,,0,,6735,86.2,13.5,top_first_placement.rst
 top-rtl-3,dmp_top,rtl,4_place,-10.9,-39.2,,0,,6720,86.2,17.4,top_first_placement.rst
+lane-rtl-8,dmp_lane,rtl,6_final,-7.3,-7.3,-4.3,0,0,2110,51.8,6.0,lane_clock_tree.rst
+lane-rtl-9,dmp_lane,rtl,6_final,25.7,0,-0.3,0,0,2093,51.7,,lane_clock_tree.rst

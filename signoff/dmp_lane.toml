@@ -48,11 +48,17 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# status snapshot: a four-phase request and acknowledge, each through a two-stage dmp_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["snapshot_request_reg", "snapshot_acknowledge_reg"]
+reason = "the snapshot request and its acknowledge are level signals of a four-phase handshake"
+
 # status counters cross to the ring domain as held words
 [[crossing]]
 scheme = "qualified"
-from = ["u_snapshot.*"]
-reason = "counter copies are held stable from the clk-side copy until the ring side sees the acknowledge"
+from = ["held_conflicts[*]_reg", "held_saturations[*]_reg", "snapshot_completed_reg"]
+reason = "the counter copies and the completed flag change only with the acknowledge's rising edge and stay stable until the next request, and the ring side loads them only once the synchronized acknowledge is seen"
 
 [[inserted]]
 hold = { scan_en = 0 }

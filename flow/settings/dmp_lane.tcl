@@ -57,3 +57,28 @@ set max_fanout 24
 set legalize_reach_um {60 100}
 set setup_margin_ps 0
 set repair_max_utilization 80
+
+# scan
+set scan_column_um 6.0
+set scan_tail_exclude {*stage_first*}
+
+# clock tree
+set clock_buffers {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer BUFx12
+set sram_clock_buffer BUFx16f
+set sram_clock_wire_factor 2
+set clock_wire_layer M5
+set cts_setup_margin_ps 30
+set cts_hold_margin_ps 5
+set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+# global route
+set route_setup_margin_ps 15
+set route_hold_margin_ps 5
+
+# detailed route
+set route_end_iteration 64
+
+# finishing
+set fill_masters {FILLER FILLERxp5}
+set gds_allow_empty {fakeram.*}

@@ -1,0 +1,47 @@
+source flow/openroad.tcl
+source flow/corners.tcl
+read_corners
+read_db $out/5_2_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_layers
+set_dont_use [get_lib_cells $place_dont_use]
+
+# route
+# an overflow stops the stage here, before detailed routing
+utl::teeFileBegin $out/reports/6_1_global_route.txt
+global_route -congestion_report_file $out/reports/6_1_global_route_congestion.rpt -verbose
+utl::teeFileEnd
+
+estimate_parasitics -global_routing
+report_corner_summary $out/reports/6_1_global_route_before_repair.txt
+
+# repair on the routed wires
+# the second round catches what rerouting the first round's buffers moved
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {cell_name $cell [lindex $vt_flavours 0]}]]
+  repair_timing -hold -hold_margin $route_hold_margin_ps -max_utilization $repair_max_utilization
+  set_dont_use [get_lib_cells $place_dont_use]
+  # hold buffers at the SRAM inputs also delay the long select paths that reach the same pins
+  repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
+  detailed_placement -max_displacement $legalize_reach_um
+  global_route -end_incremental -congestion_report_file $out/reports/6_1_global_route_incremental.rpt
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
+
+repair_antennas
+check_antennas -report_file $out/reports/6_1_global_route_antennas.txt
+
+# reports
+estimate_parasitics -global_routing
+report_corner_summary $out/reports/6_1_global_route_timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $out/reports/6_1_global_route_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 >> $out/reports/6_1_global_route_paths.txt
+report_utilization $out/reports/6_1_global_route_utilization.txt
+report_hold_buffers $out/reports/6_1_global_route_hold_buffers.txt
+global_connect
+check_supplies $out/reports/6_1_global_route
+write_db $out/6_1_global_route.odb

@@ -1,0 +1,175 @@
+source flow/openroad.tcl
+read_views SS
+read_db $out/4_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock of each scan flop
+# the clock pin is traced back through clock gates and buffers to the port that feeds it
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set flops_of {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {$port ni [dict keys $scan_chains]} {
+    error "scan flop [$inst getName] is clocked from '$port', which has no chain"
+  }
+  dict lappend flops_of $port $inst
+}
+
+# chains by location
+# a clock with two chains is split at the median height, so that each chain still runs from the west
+# edge to the east one. within a chain the flops are taken column by column, up one and down the next.
+set column_width [expr {round($scan_column_um * $dbu)}]
+set core_left [[$block getCoreArea] xMin]
+set chains {}
+dict for {clock count} $scan_chains {
+  set flops [lsort -integer -index 1 [lmap inst [dict get $flops_of $clock] {list $inst {*}[centre $inst]}]]
+  set size [expr {int(ceil([llength $flops] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set members {}
+    foreach entry [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      lassign $entry inst x y
+      set column [expr {($x - $core_left) / $column_width}]
+      set key [expr {$column % 2 ? -$y : $y}]
+      lappend members [list $inst $column $key]
+    }
+    set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
+    lappend chains $clock [lmap entry $members {lindex $entry 0}]
+  }
+}
+
+# a synchronizer's first stage must not end a chain, where it would drive the scan output port
+set ordered {}
+foreach {clock flops} $chains {
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set excluded 0
+    foreach pattern $scan_tail_exclude {
+      if {[string match $pattern [[lindex $flops $index] getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "every flop of a $clock chain is a synchronizer stage"
+  }
+  if {$index != $last} {
+    set tail [lindex $flops $index]
+    set flops [concat [lreplace $flops $index $index] [list $tail]]
+  }
+  lappend ordered $clock $flops
+}
+
+# stitch
+# SDFH has QN only, so each flop's SI takes the previous flop's QN and the data inverts at every stage.
+# scan_in gets a buffer at its pin, and scan_out keeps the buffer that synthesis put on its tie.
+set buffer_master [$db findMaster [cell_name BUFx2 [lindex $vt_flavours 0]]]
+set report {}
+set chain 0
+foreach {clock flops} $ordered {
+  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
+    error "chain $chain has no scan_in or scan_out port"
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set head [odb::dbNet_create $block scan_head_$chain]
+  [$buffer findITerm A] connect [$in_bterm getNet]
+  [$buffer findITerm Y] connect $head
+  set pin_box [[lindex [$in_bterm getBPins] 0] getBBox]
+  $buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+
+  set previous $head
+  set length 0
+  set last_position {}
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    set position [centre $flop]
+    if {[llength $last_position]} {
+      set length [expr {$length + abs([lindex $position 0] - [lindex $last_position 0]) + abs([lindex $position 1] - [lindex $last_position 1])}]
+    }
+    set last_position $position
+  }
+
+  set out_driver NULL
+  foreach iterm [[$out_bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_driver [$iterm getInst]
+    }
+  }
+  if {$out_driver eq "NULL" || [$out_driver findITerm A] eq "NULL"} {
+    error "scan_out\[$chain\] has no buffer to take the chain"
+  }
+  set tie_net [[$out_driver findITerm A] getNet]
+  [$out_driver findITerm A] disconnect
+  [$out_driver findITerm A] connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+
+  lappend report [format "chain %d: %s, %d flops, %s to %s, %.0f um between flops, %s" $chain $clock [llength $flops] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName] [expr {$length / double($dbu)}] \
+    [expr {[llength $flops] % 2 ? "inverting" : "not inverting"}]]
+  incr chain
+}
+
+# legalize the pin buffers
+detailed_placement -max_displacement $legalize_reach_um
+check_placement -verbose
+
+set file [open $out/reports/5_1_scan.txt w]
+puts $file [join $report "\n"]
+close $file
+puts [join $report "\n"]
+
+global_connect
+check_supplies $out/reports/5_1_scan
+write_db $out/5_1_scan.odb
