@@ -42,7 +42,7 @@ Checks
    * - registers
      - reset values, read-back of every configuration register, zero for unlisted bits, write-only and unmapped addresses, ignored writes to read-only registers
    * - apply and snapshot
-     - ``apply_pending`` and ``snapshot_pending`` clear within 1,000 and 200 polls, and the lane's saturation count never falls without ``rst_n``
+     - ``apply_pending`` and ``snapshot_pending`` clear within 1,000 and 200 polls, the lane's saturation count never falls without ``rst_n``, a second ``SNAPSHOT`` write while one is pending leaves ``snapshot_pending`` as it would be without it, and a snapshot requested while ``rst_n`` is low copies nothing
    * - watchdog
      - any run fails after 20,000 cycles without a transfer at either port or on the ring, or after 600,000 cycles in all
 
@@ -83,16 +83,16 @@ Each run is selected by ``+test`` and reads its cases from ``tests/cases/``. The
      - saturating REs of every Qm under c_init values whose first Gold bits are one, then a snapshot of every lane's counters compared with the model's counts
      - R1
    * - ``+test=stalls +seed=2``
-     - a full 273-PRB symbol and back-to-back codewords on one context behind a 3,000-cycle ``cw_ready`` stall, an apply during the stall, then random stalls and gaps
+     - a full 273-PRB symbol and back-to-back codewords on one context behind a 3,000-cycle ``cw_ready`` stall, an apply during the stall, random stalls and gaps, then six one-layer 273-PRB symbols behind a 5,000-cycle stall, more than the banks hold
      - R4, R7, S2
    * - ``+test=apply +seed=3``
      - Qm and Nl changed in mid-codeword under eight carriers, a codeword right after its apply, a profile update, two applies before a codeword, an empty first symbol
      - S1, S4
    * - ``+test=ring``
-     - register map, packets beyond the last stop and back to back, an apply held pending by an open symbol, snapshots of every lane, ``rst_n`` alone
+     - register map, packets beyond the last stop and back to back, an apply held pending by an open symbol, snapshots of every lane, second ``SNAPSHOT`` writes while a snapshot is pending, ``rst_n`` alone
      - S5
    * - ``+test=reset_main``
-     - ``rst_n`` alone in mid-traffic, then ``rst_n`` at every ``clk`` offset across an apply and at every fourth across snapshots of lanes 0 and 7
+     - ``rst_n`` alone in mid-traffic, then ``rst_n`` at every ``clk`` offset across an apply and at every fourth across snapshots of lanes 0 and 7, then a snapshot of every lane written during ``rst_n``
      - R7, R8, S5
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone at every ring cycle of snapshots and applies, with traffic running, at symbol boundaries and inside symbols
@@ -105,7 +105,11 @@ Findings R10 to R13 concern size, timing and layout and are covered by synthesis
 
 The two cases of a reset run (``NAME_a`` and ``NAME_b``) are the traffic before and after the reset. Each reset is asserted for exactly its minimum length (16 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for ``ring_rst_n``), and the first equalizer beat or ring packet after it is offered in the first cycle after the reset ends. For the equalizer port that is the first cycle after ``rst_n`` rises, and the beat waits for ``eq_ready``. The ring has no flow control and leaves reset four ``ring_clk`` cycles after ``ring_rst_n`` rises, so the first ring packet is offered in the fifth.
 
-``+test=reset_main`` stops the input halfway through its first case and asserts ``rst_n`` with the next beat offered, which must not be taken. ``STATUS`` must then read 0x0002, and the second case, which starts in the reset configuration, is checked beat for beat. An INFO read is in flight on the ring during the reset. In the sweep that follows, ``rst_n`` is asserted from 0 to 119 ``clk`` cycles after an ``APPLY`` write enters the ring. Whatever the outcome, ``apply_pending`` must clear and the next apply must clear ``config_lost``. The same is done with snapshots, after which both lane counters must read zero.
+``+test=reset_main`` stops the input halfway through its first case and asserts ``rst_n`` with the next beat offered, which must not be taken. ``STATUS`` must then read 0x0002, and the second case, which starts in the reset configuration, is checked beat for beat. An INFO read is in flight on the ring during the reset. In the sweep that follows, ``rst_n`` is asserted from 0 to 119 ``clk`` cycles after an ``APPLY`` write enters the ring. Whatever the outcome, ``apply_pending`` must clear and the next apply must clear ``config_lost``. The same is done with snapshots, after which both lane counters must read zero. Last, each lane in turn receives a symbol of saturated REs from the case ``reset_snapshot``, which uses the reset configuration, and a snapshot of its counts. ``rst_n`` then falls and stays low until a ``SNAPSHOT`` write to that lane reads back as pending, so the request is still high when the reset ends. It must be acknowledged without a copy, and ``SATURATIONS`` and ``CONFLICTS`` must still read the counts from before the reset. A further snapshot must read zero.
+
+``+test=ring`` first measures ``snapshot_pending`` of a lone snapshot at every ring cycle after its write, from two passes of ``LANE_STATUS`` reads sent back to back, the second shifted by one cycle. It then writes ``SNAPSHOT`` twice, the second write at each cycle at which the lone snapshot is still pending in the following cycle, and reads ``LANE_STATUS`` at every second cycle after it. Each read must return what the lone snapshot returned at that cycle. This is done for lanes 0 and 7.
+
+The last part of ``+test=stalls`` sends six symbols of 3,276 REs (273 PRBs, one layer, no holes) behind a 5,000-cycle ``cw_ready`` stall. Each lane receives 2,457 REs, more than its bank holds, while the symbols take only six records, so ``eq_ready`` must fall for the banks alone. The output is then checked beat for beat.
 
 ``+test=reset_ring`` never asserts ``rst_n``, so the whole case is checked beat for beat through every ring reset. Every apply that the testbench adds uses the mask of the contexts and profiles whose registers were last applied unchanged, so it copies the values already in use and cannot change the expected output. Its sweep has three parts:
 
@@ -146,10 +150,33 @@ Survivors in the run of ``lane-rtl-15``
 The full sign-off of the lane drew three survivors (29 of 30 and 18 of 20 caught, above the bars of 26
 and 14): ``~busy`` stuck at 1 in the snapshot request (``dmp_handshake_request.sv`` line 24), ``armed``
 stuck at 1 in the snapshot response (``dmp_handshake_response.sv`` line 31) and the bank's
-``used < 991`` stuck at 1 (``dmp_bank.sv`` line 151). The first two let a second snapshot start while one
-is in flight, which no run asks for; the third keeps ``bank_ready`` high when a bank is nearly full,
-which needs a run that holds ``cw_ready`` low long enough to fill a bank while the records still allow
-input. No test for them has been written yet; each is a listed weakness of the bench.
+``used < 991`` stuck at 1 (``dmp_bank.sv`` line 151). No run wrote ``SNAPSHOT`` while a snapshot was
+pending or held ``rst_n`` over a snapshot request, and no stall overfilled a bank.
+
+Each of them now fails a run. They were first applied by hand to a copy of the RTL and simulated with
+the design's assertions left out, as the mutant check does, which gave the failures below. The lane's
+bench and mutant checks were then run again on their own (``--only lock,design,bench,mutants``). They
+caught 30 of 30 and 20 of 20, these three by the same runs. The full sign-off of the lane has not been
+repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - mutant
+     - run
+     - first failure
+   * - ``~busy`` stuck at 1
+     - ``+test=ring``
+     - a second write to lane 0 three ring cycles after the first starts another handshake, so ``snapshot_pending`` still reads one at cycle 7, where the lone snapshot has cleared it
+   * - ``armed`` stuck at 1
+     - ``+test=reset_main``
+     - the request found high after ``rst_n`` is served with a copy, and lane 0 ``SATURATIONS`` reads 0 instead of 2
+   * - ``used < 991`` stuck at 1
+     - ``+test=stalls +seed=2``
+     - the banks overrun during the 5,000-cycle stall, and output beat 2,278 differs from the model
+
+With the assertions compiled in, the bank mutant stops the run earlier at ``bank_no_overrun``.
 
 Assertions at power-up
 ----------------------
@@ -177,6 +204,7 @@ The testbench settles the following points, which :doc:`interface` leaves open.
 - ``APPLY`` and ``SNAPSHOT`` read zero.
 - ``config_lost`` is read four ring cycles after ``rst_n`` rises, to allow for its synchronizer.
 - ``ring_rst_n`` alone leaves ``config_lost`` as it was.
+- A ``SNAPSHOT`` write is made while a snapshot is pending when ``snapshot_pending`` of that snapshot alone reads one in the ring cycle after the write. The testbench takes the handshake's timing in ring cycles to repeat from one snapshot to the next.
 
 Case files
 ----------

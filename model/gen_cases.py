@@ -507,6 +507,12 @@ def stalls():
             case.out_stall(rng.randint(1, 200))
         elif choice < 0.6:
             case.idle(rng.randint(1, 30))
+
+    # banks fill before the records: six full one-layer symbols without holes, 2,457 REs a lane
+    case.wait_drain()
+    case.out_stall(5000)
+    for symbol in range(6):
+        case.symbol(3, contiguous_rbs(0, 273), cw_first=symbol == 0, cw_last=symbol == 5)
     return case.write()
 
 
@@ -655,6 +661,18 @@ def reset_ring():
     return case.write(saturate_every_lane=True)
 
 
+def full_scale_re(rng, qm_code):
+    return rng.choice((-2048, 2047)), rng.randrange(-2048, 2048), 255
+
+
+def reset_snapshot():
+    """Saturated one-RB symbols in the reset configuration, one for each lane's snapshot."""
+    case = Case("reset_snapshot", 130)
+    for _ in range(LANES):
+        case.symbol(0, contiguous_rbs(0, 1), cw_first=True, cw_last=True, values=full_scale_re)
+    return case.write(saturate_every_lane=True)
+
+
 def ring():
     case = Case("ring", 108)
     rng = case.random
@@ -787,6 +805,7 @@ def main():
     stalls()
     apply_case()
     reset_phases("reset_main", 110)
+    reset_snapshot()
     reset_ring()
     reset_phases("reset_both", 120)
     ring()

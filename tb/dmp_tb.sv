@@ -592,19 +592,36 @@ module dmp_tb;
   logic [15:0] batch_header_back [0:63];
   logic [15:0] batch_data_back [0:63];
 
+  // header of packet k leaves batch_start[k] ring cycles after the first header
+  int batch_start [0:63];
+
   task automatic ring_batch(input int count);
+    for (int index = 0; index < count; index++)
+      batch_start[index] = 2 * index;
+    ring_batch_at(count);
+  endtask
+
+  task automatic ring_batch_at(input int count);
     int packets_before;
     int waited;
+    int position;
     ring_lock();
     @(negedge ring_clk);
     packets_before = ring_packets;
     ring_sent_cycle = ring_cycle + 1;
+    position = 0;
     for (int index = 0; index < count; index++) begin
+      while (position < batch_start[index]) begin
+        ring_idle_data();
+        @(negedge ring_clk);
+        position = position + 1;
+      end
       ring_in_valid = 1'b1;
       ring_in_data = batch_header[index];
       @(negedge ring_clk);
       ring_in_data = batch_data[index];
       @(negedge ring_clk);
+      position = position + 2;
     end
     ring_idle_data();
     waited = 0;
@@ -612,8 +629,7 @@ module dmp_tb;
       @(posedge ring_clk);
       waited = waited + 1;
       if (waited > RING_TIMEOUT + 2 * count)
-        fail($sformatf("%0d of %0d back-to-back ring packets lost", packets_before + count - ring_packets,
-                       count));
+        fail($sformatf("%0d of %0d batched ring packets lost", packets_before + count - ring_packets, count));
     end
     ring_unlock();
     for (int index = 0; index < count; index++) begin
@@ -808,11 +824,9 @@ module dmp_tb;
     return {profiles_clean, context_clean};
   endfunction
 
-  task automatic snapshot(input int lane);
+  task automatic wait_snapshot_done(input int lane);
     logic [15:0] status;
     int polls;
-    handshake_lock();
-    ring_write(1 + lane, ADDRESS_SNAPSHOT, 16'(next_random()));
     polls = 0;
     do begin
       ring_read(1 + lane, ADDRESS_LANE_STATUS, status);
@@ -822,6 +836,12 @@ module dmp_tb;
       if (polls > 200)
         fail($sformatf("snapshot_pending of lane %0d never cleared", lane));
     end while (status[0]);
+  endtask
+
+  task automatic snapshot(input int lane);
+    handshake_lock();
+    ring_write(1 + lane, ADDRESS_SNAPSHOT, 16'(next_random()));
+    wait_snapshot_done(lane);
     handshake_unlock();
   endtask
 
@@ -1091,6 +1111,79 @@ module dmp_tb;
     end
   endtask
 
+  // snapshot_pending of a lone snapshot at each ring cycle after its write, read in two passes one cycle
+  // apart. The passes, and the runs compared with them, rely on the handshake repeating cycle for cycle,
+  // which holds because the clk side answers within a few clk cycles, far from any ring_clk edge.
+  localparam int PROFILE_CYCLES = 32;
+  bit pending_profile [0:PROFILE_CYCLES-1];
+
+  task automatic measure_snapshot_pending(input int lane, output int clear_offset);
+    int count;
+    for (int parity = 0; parity < 2; parity++) begin
+      handshake_lock();
+      batch_header[0] = make_header(1 + lane, 1'b1, ADDRESS_SNAPSHOT);
+      batch_data[0] = 16'(next_random());
+      batch_start[0] = 0;
+      count = 1;
+      for (int offset = 2 + parity; offset < PROFILE_CYCLES; offset = offset + 2) begin
+        batch_header[count] = make_header(1 + lane, 1'b0, ADDRESS_LANE_STATUS);
+        batch_data[count] = 16'(next_random());
+        batch_start[count] = offset;
+        count = count + 1;
+      end
+      ring_batch_at(count);
+      for (int index = 1; index < count; index++)
+        pending_profile[batch_start[index]] = batch_data_back[index][0];
+      wait_snapshot_done(lane);
+      handshake_unlock();
+    end
+
+    // one run of ones from the write on, then zeros
+    clear_offset = -1;
+    for (int offset = 2; offset < PROFILE_CYCLES; offset++) begin
+      if (!pending_profile[offset] && clear_offset < 0)
+        clear_offset = offset;
+      if (pending_profile[offset] && clear_offset >= 0)
+        fail($sformatf("snapshot_pending of lane %0d rose again %0d ring cycles after the write", lane, offset));
+    end
+    if (clear_offset < 0)
+      fail($sformatf("snapshot_pending of lane %0d still set %0d ring cycles after the write", lane,
+                     PROFILE_CYCLES));
+    $display("ring: lane %0d snapshot_pending clears %0d ring cycles after the write", lane, clear_offset);
+  endtask
+
+  // a second SNAPSHOT write is ignored wherever pending still reads one in the cycle after it, so the
+  // pending bit must clear exactly as for the first write alone
+  task automatic snapshot_written_twice(input int lane);
+    int clear_offset;
+    int count;
+    measure_snapshot_pending(lane, clear_offset);
+    for (int second = 2; second + 1 < clear_offset; second++) begin
+      handshake_lock();
+      batch_header[0] = make_header(1 + lane, 1'b1, ADDRESS_SNAPSHOT);
+      batch_data[0] = 16'(next_random());
+      batch_start[0] = 0;
+      batch_header[1] = make_header(1 + lane, 1'b1, ADDRESS_SNAPSHOT);
+      batch_data[1] = 16'(next_random());
+      batch_start[1] = second;
+      count = 2;
+      for (int offset = second + 2; offset < PROFILE_CYCLES; offset = offset + 2) begin
+        batch_header[count] = make_header(1 + lane, 1'b0, ADDRESS_LANE_STATUS);
+        batch_data[count] = 16'(next_random());
+        batch_start[count] = offset;
+        count = count + 1;
+      end
+      ring_batch_at(count);
+      for (int index = 2; index < count; index++)
+        if (batch_data_back[index][0] != pending_profile[batch_start[index]])
+          fail($sformatf("lane %0d: a second write at cycle %0d leaves snapshot_pending %0d at cycle %0d, not %0d",
+                         lane, second, batch_data_back[index][0], batch_start[index],
+                         pending_profile[batch_start[index]]));
+      wait_snapshot_done(lane);
+      handshake_unlock();
+    end
+  endtask
+
   task automatic test_ring();
     logic [15:0] value;
     logic [15:0] status;
@@ -1168,6 +1261,10 @@ module dmp_tb;
       $display("lane %0d: %0d saturated REs, %0d conflict cycles", lane, value, status);
     end
     check_top_registers("register readback after traffic");
+
+    // second snapshot writes while one is pending
+    snapshot_written_twice(0);
+    snapshot_written_twice(LANES - 1);
 
     // rst_n alone
     pulse_main_reset();
@@ -1284,6 +1381,42 @@ module dmp_tb;
     batch_run("lane counter after rst_n");
   endtask
 
+  // the request is still high when rst_n ends, so it is acknowledged without a copy and the registers
+  // keep the counts from before the reset
+  task automatic snapshot_inside_main_reset(input int lane);
+    logic [15:0] saturations;
+    logic [15:0] conflicts;
+    logic [15:0] status;
+
+    // counts from before the reset
+    run_stim(STOP_BOUNDARY, 1);
+    wait_drain();
+    snapshot(lane);
+    ring_read(1 + lane, ADDRESS_SATURATIONS, saturations);
+    ring_read(1 + lane, ADDRESS_CONFLICTS, conflicts);
+    if (saturations == 16'h0000)
+      fail($sformatf("lane %0d counted no saturated RE of case %s", lane, case_name));
+
+    // rst_n held until the request is seen pending
+    handshake_lock();
+    begin_main_reset();
+    ring_write(1 + lane, ADDRESS_SNAPSHOT, 16'(next_random()));
+    ring_read(1 + lane, ADDRESS_LANE_STATUS, status);
+    if (status != 16'h0001)
+      fail($sformatf("LANE_STATUS of lane %0d reads 0x%04h after a SNAPSHOT write during rst_n", lane, status));
+    end_main_reset();
+    wait_snapshot_done(lane);
+    handshake_unlock();
+    batch_add(1 + lane, 1'b0, ADDRESS_SATURATIONS, 16'(next_random()), saturations);
+    batch_add(1 + lane, 1'b0, ADDRESS_CONFLICTS, 16'(next_random()), conflicts);
+    batch_run("snapshot requested during rst_n");
+
+    snapshot(lane);
+    batch_add(1 + lane, 1'b0, ADDRESS_SATURATIONS, 16'(next_random()), 16'h0000);
+    batch_add(1 + lane, 1'b0, ADDRESS_CONFLICTS, 16'(next_random()), 16'h0000);
+    batch_run("lane counter after rst_n");
+  endtask
+
   task automatic test_reset_main();
     logic [15:0] count;
     load_case("reset_main_a");
@@ -1304,6 +1437,12 @@ module dmp_tb;
       main_reset_during_apply(offset);
     for (int offset = 0; offset < 120; offset = offset + 4)
       main_reset_during_snapshot(offset % 8 == 0 ? 0 : LANES - 1, offset);
+
+    // snapshots written while rst_n is low, in the reset configuration that the sweep leaves
+    load_case("reset_snapshot");
+    for (int lane = 0; lane < LANES; lane++)
+      snapshot_inside_main_reset(lane);
+    finish_case();
   endtask
 
   // ring_rst_n with an apply started offset ring cycles before it

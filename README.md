@@ -34,8 +34,9 @@ Closed: the lane to GDS at the frozen outline, SIGNOFF PASS; the scripted H-tree
 - flat timing over both levels, the top's own checks and the scan shift through the top's chains, which need the routed top;
 - `make signoff` (every level from an empty `build/`) has been written but not run;
 - the top's local trees: the tree builder, given the gated nets by name, does not balance the branches behind the top's clock gates, and the top's registers spread over 119 ps at SS; the port register `eq_ready_reg` arrives about 95 ps before the mean, which the port-skew limit (40.7 ps) does not allow. The local trees need balancing at the leaves before the top can pass `clocks` or the skew target;
-- the top's floorplan and placement in `top-rtl-7` ran on the lane's views from before its threshold ECO, so `make top` rebuilds them;
-- three mutant survivors of the lane's run are listed in `doc/verification.rst` without a test yet.
+- the top's floorplan and placement in `top-rtl-7` ran on the lane's views from before its threshold ECO, so `make top` rebuilds them.
+
+The three mutant survivors of the lane's run now each fail a bench run (`doc/verification.rst`, section Survivors in the run of `lane-rtl-15`); the lane's bench and mutant checks then caught 30 of 30 and 20 of 20.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
