@@ -432,6 +432,180 @@ if {$changed} {
   detailed_placement -max_displacement $legalize_reach_um
 }
 
+# branches behind clock gates
+# the column means are matched, but within a column the tree builder has built each named net alone: the
+# ungated registers and those behind small gates came 60 to 115 ps before the registers behind the
+# staging entries' gates (top-rtl-7: 345 to 465 ps at SS after the tree). so that the top's registers
+# lie in one window, a branch of a local tree whose registers all arrive before the window, and lie
+# close together, gets a chain of delay buffers at its input, long enough to bring its mean to the
+# window's middle; a branch that spreads wider is followed down. the window ends at a high percentile
+# of the arrivals, which no chain moves. the chains are measured and corrected once a round.
+proc register_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [string map {\\ {}} [sta::get_full_name $pin]] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+proc clock_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+    return [$inst findITerm Y]
+  }
+  return NULL
+}
+
+# the registers' arrivals below a load pin of the tree
+proc branch_times {iterm arrivals} {
+  set inst [$iterm getInst]
+  set output [clock_output $inst]
+  if {$output eq "NULL"} {
+    set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $arrivals $name]} {
+      return [list [dict get $arrivals $name]]
+    }
+    return {}
+  }
+  set times {}
+  if {[$output getNet] ne "NULL"} {
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend times {*}[branch_times $load $arrivals]
+      }
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the branches to delay, as {load pin, mean arrival}, below a net
+proc early_branches {net arrivals low spread} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set times [branch_times $load $arrivals]
+    if {![llength $times] || [tcl::mathfunc::min {*}$times] >= $low} {
+      continue
+    }
+    set high [tcl::mathfunc::max {*}$times]
+    set output [clock_output [$load getInst]]
+    if {$output eq "NULL"} {
+      # a register on a net of the tree: its branch is the net's
+      continue
+    }
+    if {$high < $low && $high - [tcl::mathfunc::min {*}$times] <= $spread} {
+      lappend found [list $load [mean $times]]
+    } elseif {[$output getNet] ne "NULL"} {
+      lappend found {*}[early_branches [$output getNet] $arrivals $low $spread]
+    }
+  }
+  return $found
+}
+
+# a chain of delay buffers ahead of a load pin, stacked beside its cell, in place of any chain that the
+# pin had
+set branch_chains {}
+set branch_chain_count 0
+proc set_branch_chain {iterm length} {
+  global block delay_master row_height branch_chains
+  set inst [$iterm getInst]
+  set key [$inst getName]
+  set net [$iterm getNet]
+  if {[dict exists $branch_chains $key]} {
+    # the chain's first buffer's input net is the branch's own net
+    foreach buffer [lreverse [dict get $branch_chains $key]] {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    $iterm disconnect
+    $iterm connect $input
+    set net $input
+    dict unset branch_chains $key
+  }
+  if {$length == 0} {
+    return
+  }
+  lassign [$inst getLocation] x y
+  set index [incr ::branch_chain_count]
+  set previous $net
+  set buffers {}
+  for {set step 0} {$step < $length} {incr step} {
+    set buffer [odb::dbInst_create $block $delay_master branch_delay_${index}_$step]
+    $buffer setLocation [expr {$x + ($step / 4 + 1) * 2 * [$delay_master getWidth]}] [expr {$y + ($step % 4) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [tree_net branch_delay_net_${index}_$step $buffer]
+    lappend buffers $buffer
+  }
+  $iterm disconnect
+  $iterm connect $previous
+  dict set branch_chains $key $buffers
+}
+
+set branch_state {}
+set arrivals [register_arrivals]
+set sorted [lsort -real [dict values $arrivals]]
+set window_high [lindex $sorted [expr {int([llength $sorted] * $branch_window_percentile / 100.0)}]]
+set window_low [expr {$window_high - $branch_window_ps}]
+set aim [expr {$window_high - $branch_window_ps / 2.0}]
+set branches {}
+foreach net $local_nets {
+  lappend branches {*}[early_branches $net $arrivals $window_low [expr {$branch_window_ps / 2.0}]]
+}
+set branch_report [format "branches: window %.1f to %.1f ps at SS (%s percentile of %d registers at %.1f ps), %d early branches" \
+  $window_low $window_high $branch_window_percentile [llength $sorted] $window_high [llength $branches]]
+foreach branch $branches {
+  lassign $branch iterm time
+  set length [expr {max(1, round(($aim - $time) / $htree_delay_step_ps))}]
+  set_branch_chain $iterm $length
+  dict set branch_state [[$iterm getInst] getName] [list $iterm $time $length]
+}
+detailed_placement -max_displacement $legalize_reach_um
+# measured: each chain is corrected by its own measured delay a buffer
+for {set round 1} {$round <= $branch_rounds} {incr round} {
+  set arrivals [register_arrivals]
+  set changed 0
+  dict for {key state} $branch_state {
+    lassign $state iterm before length
+    set times [branch_times $iterm $arrivals]
+    set now [mean $times]
+    set per_buffer [expr {$length > 0 ? max(($now - $before) / $length, 5.0) : $htree_delay_step_ps}]
+    set next [expr {max(0, $length + round(($aim - $now) / $per_buffer))}]
+    if {$next != $length} {
+      set_branch_chain $iterm $next
+      dict set branch_state $key [list $iterm $before $next]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement -max_displacement $legalize_reach_um
+}
+set arrivals [register_arrivals]
+set sorted [lsort -real [dict values $arrivals]]
+set buffers 0
+dict for {key state} $branch_state {
+  incr buffers [lindex $state 2]
+}
+append branch_report [format "; %d delay buffers; the top's registers now at %.1f to %.1f ps (mean %.1f)" \
+  $buffers [lindex $sorted 0] [lindex $sorted end] [mean $sorted]]
+lappend report $branch_report
+dict for {key state} $branch_state {
+  lassign $state iterm before length
+  lappend report [format "  %s: %.1f ps, %d delay buffers, now %.1f ps" $key $before $length [mean [branch_times $iterm $arrivals]]]
+}
+
 # report
 set means [column_means]
 set file [open $out/reports/5_2_cts_htree.txt w]

@@ -36,7 +36,12 @@ foreach round {1 2} {
   # hold buffers at the SRAM inputs also delay the long select paths that reach the same pins
   repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
   detailed_placement -max_displacement $legalize_reach_um
-  global_route -end_incremental -congestion_report_file $out/reports/6_1_global_route_incremental.rpt
+  # the incremental router can underflow an edge's usage and stop (GRT-0228 with a usage of 65531 at the
+  # top, run top-rtl-9): every net is then routed again from the start
+  if {[catch {global_route -end_incremental -congestion_report_file $out/reports/6_1_global_route_incremental.rpt} message]} {
+    puts "incremental global route failed in round $round: $message; routing every net again"
+    global_route -congestion_report_file $out/reports/6_1_global_route_incremental.rpt
+  }
   estimate_parasitics -global_routing
 }
 check_placement -verbose

@@ -79,6 +79,12 @@ set htree_tap_buffer BUFx12f
 set htree_delay_buffer BUFx4
 set htree_delay_step_ps 14
 set htree_delay_rounds 6
+# the top's registers in one window at SS: branches of the local trees that lie before the window get
+# delay buffers that bring them to its middle. its end is this percentile of the arrivals. the chains
+# are corrected by their measured delay in at most the given rounds.
+set branch_window_ps 50
+set branch_window_percentile 98
+set branch_rounds 2
 # the tree's layers, with this multiple of the default width and spacing
 set htree_layers {M6 M7}
 set htree_wire_factor 2
