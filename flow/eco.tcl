@@ -114,7 +114,9 @@ for {set round 0} {$round < $eco_setup_rounds} {incr round} {
   if {![llength $path_ends]} {
     break
   }
-  set changed 0
+  # every path's cells are read before the first swap, since a swap leaves the paths found before it
+  # dangling (the top's stage aborted in sta::Path::prevArc, run top-rtl-9)
+  set path_candidates {}
   foreach path_end $path_ends {
     set candidates {}
     set previous_arrival 0.0
@@ -130,6 +132,10 @@ for {set round 0} {$round < $eco_setup_rounds} {incr round} {
       }
       set previous_arrival $arrival
     }
+    lappend path_candidates $candidates
+  }
+  set changed 0
+  foreach candidates $path_candidates {
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       set inst [lindex $candidate 1]
       set master [faster_master $inst]
