@@ -20,3 +20,4 @@ top-rtl-5,dmp_top,rtl,5_2_cts,-11.0,-40.8,3.4,,,7759,86.8,,top_clock_tree.rst
 top-rtl-6,dmp_top,rtl,6_2_route (stopped after the first pass; 21238 violations),-4.4,-4.4,9.4,0,21238,7868,86.8,,top_clock_tree.rst
 top-rtl-7,dmp_top,rtl,6_2_route (65 passes; 252 violations left),-14.1,-22.9,9.8,0,252,7796,86.8,,top_clock_tree.rst
 top-rtl-8,dmp_top,rtl,5_2_cts (RSZ-0060; leaf balancing tried and reverted),-237.2,,,,,,,,top_clock_tree.rst
+top-rtl-9,dmp_top,rtl,6_final (signoff FAIL: equiv rtl ir drc slack clocks),-40.3,-532.7,-39.3,0,0,7696,86.9,19.2,top_clock_tree.rst
