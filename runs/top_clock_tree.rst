@@ -199,8 +199,8 @@ final netlist"), so the top's chain segment has to end elsewhere. Flat timing ov
 shift, and hold -47.6 ps at SS and -33.6 ps at FF in both modes. The top's target checks gave clock
 insertion 475.7 ps and skew 102.6 ps over 28,623 ``clk`` flops of both levels at SS (limit 100 ps), tap
 spread 5.9 ps at SS and 5.3 ps at FF, SLVT 10.1% of 174,290 cells, hold buffers 8.8% of the cell area
-and channels of 9.936 to 9.984 um. The scan shift simulation through the top's three chains had not
-ended when the work was landed.
+and channels of 9.936 to 9.984 um. The scan shift simulation through the top's three chains (14,311, 14,310
+and 1,247 flops, lanes included) passed with no wrong bit; it took about 1 h 45 min in Icarus.
 
 Next steps that these results call for: give the ``d1_llr`` branches a place late in the window (or
 the staging branches an earlier one) rather than the window's middle; keep the equalizer inputs' hold

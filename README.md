@@ -28,13 +28,12 @@ The design is not signed off: the lane is, the top is not. `signoff run signoff/
 | DRC, LVS | `signoff` PASS | lane PASS; top LVS PASS, DRC 646 M6.W.2 and 44 V7.M7.EN.1 markers | same |
 | mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20 (bench and mutant checks after the new tests); top passed its bars; lines and branches 100% and 100% in the lane, 100% and 99.68% at the top | `signoff` on `lane-rtl-15` and `top-rtl-9` |
 
-Closed: the lane to GDS at the frozen outline, SIGNOFF PASS; the top to GDS with zero routing violations, a full `signoff` run at both levels in both modes, flat timing over both levels at SS and FF in both modes and the top's target checks; coverage in CI; RTL freeze (`doc/specification.rst`, section RTL freeze); tests for the lane's three mutant survivors. Open, each in `signoff/pending` or below:
+Closed: the lane to GDS at the frozen outline, SIGNOFF PASS; the top to GDS with zero routing violations, a full `signoff` run at both levels in both modes, flat timing over both levels at SS and FF in both modes, the top's target checks and the scan shift through the top's three chains (no wrong bit, `make scan-shift-top`); coverage in CI; RTL freeze (`doc/specification.rst`, section RTL freeze); tests for the lane's three mutant survivors. Open, each in `signoff/pending` or below:
 
 - the top's setup and hold misses. The staging entries' branches are the latest of the top's clock and the `d1_llr` registers sit early in its window, so the read-pointer paths across the spine lose about 60 ps to the clock; the equalizer input paths carry the hold buffers that they need at FF and lose them to setup repair at SS;
 - the top's IR drop, DRC markers on M6 and at V7, and the ring clock's gated nets in `u_top_stop`, which got no tree (174 ps of clock slew at TT);
 - equiv and rtl see the lanes' scan inputs rewired by the top's chain segment, which `[[inserted]]` cannot list; the segment has to move behind the lanes;
 - nets from the top's distribution logic to the eastern lanes' `re_*` pins routed 230 um on M2 (up to 950 ps of slew by the ECO's own 310 ps limit; `signoff`'s electrical check passed on Liberty's limits);
-- the scan shift through the top's chains had not finished when the work was landed (Icarus, 14,311 flops in the longest chain);
 - `make signoff` (every level from an empty `build/`) has been written but not run.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
