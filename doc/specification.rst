@@ -227,7 +227,7 @@ The 32-word threshold leaves 10 words spare. ``eq_ready`` is the AND of all eigh
 Drain
 -----
 
-The staging keeps a FIFO of four words per lane at the spine's east end. The drain treats each lane as a stream of REs, taking the halves of each word in order and skipping halves whose valid flag is zero.
+The staging keeps a FIFO of four words per lane at the spine's east end. Its read pointer and half select have four copies, one for each 15-bit slice of the head's LLRs, so that each drives a quarter of the selects. The drain treats each lane as a stream of REs, taking the halves of each word in order and skipping halves whose valid flag is zero.
 
 The current symbol is given by the head start record. With e REs of the symbol already sent and start lane s0, slot i of the next beat comes from the head of lane (s0 + e + i) mod 8. The drain sends a beat under these rules:
 
@@ -602,3 +602,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state of commit ``6ba873d``, the last commit that changed ``rtl/``: the first full pass to GDS called for no RTL change (the assertion misfire at power-up that the gate-level runs showed was mended in the testbench, which now turns the design's assertions on only once the reset has been held). Coverage at 90% of lines and branches is checked in CI at both levels. After freeze an RTL change needs a reason from a report, a review case or a failing test, named in its commit.
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - each staging FIFO keeps four copies of its read pointer and half select, each selecting one 15-bit slice of ``head_llr`` and stepping on its own state (an assertion holds them equal); no change in function or timing by cycles
+     - the sign-off of ``top-rtl-9``: the worst setup paths at SS, from the staging read pointers through three buffer levels across the entry's 123 bits into ``d1_llr`` (-40.3 ps)

@@ -19,6 +19,14 @@ module dmp_staging (
   logic [1:0]   read_pointer;
   logic [2:0]   count;
   logic         upper;
+  // copies of the read pointer and the half select, one for each slice of head_llr: each drives 30
+  // selects rather than 123, which shortens the path from them through the drain into d1_llr (the
+  // top-rtl-9 sign-off's worst setup paths, through three buffer levels). copy 0 is read_pointer and
+  // upper themselves.
+  localparam int COPIES = 4;
+  localparam int SLICE = 15;
+  logic [1:0] read_copy [COPIES];
+  logic       upper_copy [COPIES];
   logic [3:0]   entry_clock;
   logic [122:0] head_word;
   logic         release_word;
@@ -45,7 +53,13 @@ module dmp_staging (
   // head RE, the earlier half of a word first
   assign head_word = memory[read_pointer];
   assign head_valid = (count != 3'd0);
-  assign head_llr = upper ? head_word[120:61] : head_word[59:0];
+  for (genvar c = 0; c < COPIES; c++) begin : g_slice
+    logic [122:0] slice_word;
+    assign slice_word = memory[read_copy[c]];
+    assign head_llr[c*SLICE +: SLICE] = upper_copy[c] ? slice_word[61 + c*SLICE +: SLICE] : slice_word[c*SLICE +: SLICE];
+  end
+  assign read_copy[0] = read_pointer;
+  assign upper_copy[0] = upper;
   assign head_last = upper ? head_word[122] : head_word[60];
   assign release_word = consume & (upper | ~head_word[121]);
 
@@ -73,6 +87,27 @@ module dmp_staging (
       end
       word_credit <= release_word;
     end
+  end
+
+  // each copy steps on its own state, so that synthesis, which merges registers with equal inputs,
+  // keeps it: they start equal and see the same consume, and the assertion checks that they stay equal
+  for (genvar c = 1; c < COPIES; c++) begin : g_copy
+    logic release_copy;
+    assign release_copy = consume & (upper_copy[c] | ~memory[read_copy[c]][121]);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_copy[c] <= 2'd0;
+        upper_copy[c] <= 1'b0;
+      end else begin
+        if (release_copy) begin
+          read_copy[c] <= read_copy[c] + 2'd1;
+        end
+        if (consume) begin
+          upper_copy[c] <= ~release_copy;
+        end
+      end
+    end
+    assert property (@(posedge clk) disable iff (reset) read_copy[c] == read_pointer && upper_copy[c] == upper);
   end
 
   assert property (@(posedge clk) disable iff (reset) !word_valid || release_word || count != 3'd4);

@@ -94,7 +94,7 @@ set branch_rounds 2
 # clock gates whose registers are clocked late on purpose, by a number of the delay buffers above (about
 # 22 ps each at SS in top-rtl-9's chains): the drain's slot gate, whose d1_llr registers end the staging
 # read-pointer paths across the spine
-set late_branches {u_drain.u_slot_gate.u_cell 2}
+set late_branches {}
 # the tree's layers, with this multiple of the default width and spacing
 set htree_layers {M6 M7}
 set htree_wire_factor 2
@@ -138,3 +138,9 @@ set eco_setup_rounds 20
 # or this time, whichever is less, get a faster leaf buffer (the limit is 5% of the period)
 set eco_port_skew_pct 4.5
 set eco_port_skew_ps 36
+
+# hold repair on the routed database
+# hold read on the extracted wires at both corners: buffers go in where it misses this margin, and only
+# the nets that they touch are routed again. global route ends the equalizer inputs' hold near zero,
+# and routing and extraction took about 40 ps of it (top-rtl-10).
+set routed_hold_margin_ps 10
