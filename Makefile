@@ -86,7 +86,7 @@ $(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/6_1_global_route.stamp
 	$$(call run,$(1),6_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/$(1)/6_2_route.stamp: $(BUILD)/$(1)/6_1_global_route.odb FORCE
-	$$(call stamp,$$< flow/route.tcl $(OPENROAD_COMMON),threads $(THREADS),finishing,flow/settings/$(1).tcl)
+	$$(call stamp,$$< flow/route.tcl flow/route_repair.tcl $(OPENROAD_COMMON),threads $(THREADS),finishing,flow/settings/$(1).tcl)
 $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/6_2_route.stamp
 	$$(call run,$(1),6_2_route,$(OPENROAD) flow/route.tcl)
 

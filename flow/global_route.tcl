@@ -31,7 +31,17 @@ foreach round {1 2} {
   }
   repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
   unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {cell_name $cell [lindex $vt_flavours 0]}]]
+  # where the level asks for it, hold is repaired on placement's wire estimates. the global router takes
+  # some short nets round a crowded spot that detailed routing goes straight through: at the top's
+  # equalizer inputs a hold buffer's 1.5 fF routed net was 81 fF at global route, and the 53 ps that it
+  # gave there were gone after routing (top-rtl-10: -3.2 ps at global route, -44.5 ps routed).
+  if {[info exists route_hold_parasitics] && $route_hold_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
   repair_timing -hold -hold_margin $route_hold_margin_ps -max_utilization $repair_max_utilization
+  if {[info exists route_hold_parasitics] && $route_hold_parasitics eq "placement"} {
+    estimate_parasitics -global_routing
+  }
   set_dont_use [get_lib_cells $place_dont_use]
   # hold buffers at the SRAM inputs also delay the long select paths that reach the same pins
   repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization

@@ -118,6 +118,9 @@ set route_layer_adjustment 0.25
 set route_repair_design 1
 set route_setup_margin_ps 10
 set route_hold_margin_ps 10
+# the wire estimates that hold repair at global route reads: placement's, since the router's detours on
+# short nets near the ports do not survive detailed routing
+set route_hold_parasitics placement
 
 # detailed route
 set route_end_iteration 64
@@ -138,9 +141,3 @@ set eco_setup_rounds 20
 # or this time, whichever is less, get a faster leaf buffer (the limit is 5% of the period)
 set eco_port_skew_pct 4.5
 set eco_port_skew_ps 36
-
-# hold repair on the routed database
-# hold read on the extracted wires at both corners: buffers go in where it misses this margin, and only
-# the nets that they touch are routed again. global route ends the equalizer inputs' hold near zero,
-# and routing and extraction took about 40 ps of it (top-rtl-10).
-set routed_hold_margin_ps 10
