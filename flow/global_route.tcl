@@ -18,6 +18,48 @@ utl::teeFileEnd
 estimate_parasitics -global_routing
 report_corner_summary $out/reports/6_1_global_route_before_repair.txt
 
+# repair leaves the top's equalizer inputs a few ps under the hold margin (RSZ-0064, top-rtl-10 and
+# top-rtl-11), where their setup slack at SS would still take a small buffer. each endpoint still under
+# the margin at either corner gets one route_hold_buffer in front of its pin per pass, if its setup
+# slack keeps that buffer's SS delay and the setup margin.
+proc hold_endpoint_buffers {round} {
+  global route_hold_buffer route_hold_buffer_delay_ps route_hold_margin_ps route_setup_margin_ps
+  global route_hold_passes vt_flavours
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # one of the corners' copies of the cell, as insert_buffer takes one
+  set cell [lindex [get_lib_cells [cell_name $route_hold_buffer [lindex $vt_flavours 1]]] 0]
+  set margin [sta::time_ui_sta [expr {$route_hold_margin_ps * 1e-12}]]
+  set room [sta::time_ui_sta [expr {($route_hold_buffer_delay_ps + $route_setup_margin_ps) * 1e-12}]]
+  set count 0
+  for {set pass 0} {$pass < $route_hold_passes} {incr pass} {
+    set names {}
+    foreach corner {fast slow} {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+        dict set names [get_full_name [get_property $path_end endpoint]] 1
+      }
+    }
+    set added 0
+    foreach name [dict keys $names] {
+      # an output port is no cell pin and stays as it is
+      set pin [get_pins -quiet $name]
+      if {![llength $pin] || [get_property $pin slack_max] < $room} {
+        continue
+      }
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      incr count
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_endpoint_${round}_$count \
+        -net_name hold_endpoint_net_${round}_$count \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    }
+    puts "hold endpoint buffers, round $round pass $pass: [dict size $names] endpoints under the margin, $added buffers"
+    if {!$added} {
+      break
+    }
+  }
+}
+
 # repair on the routed wires
 # the second round catches what rerouting the first round's buffers moved
 foreach round {1 2} {
@@ -39,6 +81,9 @@ foreach round {1 2} {
     estimate_parasitics -placement
   }
   repair_timing -hold -hold_margin $route_hold_margin_ps -max_utilization $repair_max_utilization
+  if {[info exists route_hold_buffer]} {
+    hold_endpoint_buffers $round
+  }
   if {[info exists route_hold_parasitics] && $route_hold_parasitics eq "placement"} {
     estimate_parasitics -global_routing
   }
