@@ -58,8 +58,10 @@ module dmp_staging (
     assign slice_word = memory[read_copy[c]];
     assign head_llr[c*SLICE +: SLICE] = upper_copy[c] ? slice_word[61 + c*SLICE +: SLICE] : slice_word[c*SLICE +: SLICE];
   end
-  assign read_copy[0] = read_pointer;
-  assign upper_copy[0] = upper;
+  always_comb begin
+    read_copy[0] = read_pointer;
+    upper_copy[0] = upper;
+  end
   assign head_last = upper ? head_word[122] : head_word[60];
   assign release_word = consume & (upper | ~head_word[121]);
 
