@@ -21,16 +21,18 @@ report_corner_summary $out/reports/6_1_global_route_before_repair.txt
 # repair leaves the top's equalizer inputs a few ps under the hold margin (RSZ-0064, top-rtl-10 and
 # top-rtl-11), where their setup slack at SS would still take a small buffer. each endpoint still under
 # the margin at either corner gets one route_hold_buffer in front of its pin per pass, if its setup
-# slack keeps that buffer's SS delay and the setup margin.
+# slack keeps that buffer's SS delay and route_hold_setup_margin_ps. at those inputs the window between
+# hold at FF and setup at SS is about 20 ps at FF: the clock's 5% derating counts on the whole path to
+# the inputs' reference register and to the capture register, with no common part credited.
 proc hold_endpoint_buffers {round} {
-  global route_hold_buffer route_hold_buffer_delay_ps route_hold_margin_ps route_setup_margin_ps
+  global route_hold_buffer route_hold_buffer_delay_ps route_hold_margin_ps route_hold_setup_margin_ps
   global route_hold_passes vt_flavours
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # one of the corners' copies of the cell, as insert_buffer takes one
   set cell [lindex [get_lib_cells [cell_name $route_hold_buffer [lindex $vt_flavours 1]]] 0]
   set margin [sta::time_ui_sta [expr {$route_hold_margin_ps * 1e-12}]]
-  set room [sta::time_ui_sta [expr {($route_hold_buffer_delay_ps + $route_setup_margin_ps) * 1e-12}]]
+  set room [sta::time_ui_sta [expr {($route_hold_buffer_delay_ps + $route_hold_setup_margin_ps) * 1e-12}]]
   set count 0
   for {set pass 0} {$pass < $route_hold_passes} {incr pass} {
     set names {}
@@ -81,15 +83,20 @@ foreach round {1 2} {
     estimate_parasitics -placement
   }
   repair_timing -hold -hold_margin $route_hold_margin_ps -max_utilization $repair_max_utilization
-  if {[info exists route_hold_buffer]} {
-    hold_endpoint_buffers $round
-  }
   if {[info exists route_hold_parasitics] && $route_hold_parasitics eq "placement"} {
     estimate_parasitics -global_routing
   }
   set_dont_use [get_lib_cells $place_dont_use]
   # hold buffers at the SRAM inputs also delay the long select paths that reach the same pins
   repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
+  # the setup repair takes out hold buffers where setup is short (at the equalizer inputs in the first
+  # global route of top-rtl-11, which ended with -23.3 ps of hold at FF there on the router's estimates). the endpoint buffers
+  # come last, on placement's estimates, and keep to the setup slack that those leave.
+  if {[info exists route_hold_buffer]} {
+    estimate_parasitics -placement
+    hold_endpoint_buffers $round
+    estimate_parasitics -global_routing
+  }
   detailed_placement -max_displacement $legalize_reach_um
   # the incremental router can underflow an edge's usage and stop (GRT-0228 with a usage of 65531 at the
   # top, run top-rtl-9): every net is then routed again from the start
@@ -111,6 +118,12 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 >> $out/reports/6_1_global_route_paths.txt
 report_utilization $out/reports/6_1_global_route_utilization.txt
 report_hold_buffers $out/reports/6_1_global_route_hold_buffers.txt
+# the same on placement's estimates, which the hold repair read
+if {[info exists route_hold_parasitics] && $route_hold_parasitics eq "placement"} {
+  estimate_parasitics -placement
+  report_corner_summary $out/reports/6_1_global_route_timing_placement.txt
+  estimate_parasitics -global_routing
+}
 global_connect
 check_supplies $out/reports/6_1_global_route
 write_db $out/6_1_global_route.odb

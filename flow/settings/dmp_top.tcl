@@ -121,11 +121,12 @@ set route_hold_margin_ps 10
 # the wire estimates that hold repair at global route reads: placement's, since the router's detours on
 # short nets near the ports do not survive detailed routing
 set route_hold_parasitics placement
-# endpoints that hold repair leaves under the margin get this buffer (the second flavour's) in front of
-# their pins, where their setup slack at SS keeps its SS delay and the setup margin, in up to this many
-# passes a round
+# endpoints that hold repair and the setup repair after it leave under the hold margin get this buffer
+# (the second flavour's) in front of their pins, where their setup slack at SS keeps its SS delay and
+# the given setup margin, in up to this many passes a round
 set route_hold_buffer BUFx2
 set route_hold_buffer_delay_ps 30
+set route_hold_setup_margin_ps 2
 set route_hold_passes 3
 
 # detailed route
