@@ -341,3 +341,90 @@ read the ``r1_context`` to ``re_slot`` and ``eq_ready`` paths, the four slew pin
 ``u_lane0/ring_in_data[0]``; a second grid attempt for the IR drop (more cuts at the lane pins'
 middles). Noticed and not yet read: the routed wire length rose from 481,065 um to 667,799 um
 (sign-off's figure), and detailed routing took 2 h 23 min against 88 minutes.
+
+Between ``top-rtl-10`` and ``top-rtl-11``: the misses read
+----------------------------------------------------------
+
+Read on ``top-rtl-10``'s databases and sign-off reports, before they were overwritten:
+
+- ``eq_ready`` (-59.8 ps at SS, output budget): ``eq_ready_reg`` sits by column 1 of the spine, where
+  its fan-in from the tagger and the ingress queue lies, and its output crosses to the west edge on a
+  41 fF wire (146 ps at TT). The budget counts 530 ps of the period outside from the mean arrival,
+  which leaves about 220 ps for clock-to-output and the wire. The register's input paths had -5.4 ps
+  at SS, so moving it towards the pin trades one miss for the other. Not changed.
+- Flat timing's -287.0 ps at SS was the same ``scan_in`` path as sign-off's, continued into the
+  lane's first chain register, then ``r1_context`` into ``re_slot``; its hold misses were the
+  equalizer inputs (-65.2 ps) and the ring clock's output ports in the flat view (-44.4 ps, not
+  in sign-off's list).
+- The LVS open at ``u_lane0/ring_in_data[0]``: sign-off traces the top's wires to each lane pin's
+  shape in the lane's GDS and not inside the lane. The abstract's pin takes in the wire that goes on
+  from it (``merge_pin_wires`` in ``flow/views.tcl``), so the top's router may join the pin where, in
+  the lane's GDS, only the lane's own wire is. Not yet changed: the lane's pins would have to be drawn
+  as long as the abstract's.
+- Hold at the equalizer inputs: on ``top-rtl-10``'s global-route database (read again with the
+  router's estimates) ``hold20648`` drove 81.2 fF to ``u_ingress.capture[277]_reg`` and gave the path
+  53 ps; routed and extracted, the same net was 1.5 fF, and the path missed by 44.5 ps at FF. The
+  router had taken the short net round the crowded west edge, and detailed routing went straight.
+  The capture registers are also clocked about 50 ps after the inputs' reference at FF (derating
+  included), which leaves a window of about 13 ps at FF between hold with its margin and setup at
+  SS, where a buffer costs about 2.3 times its FF delay.
+
+A probe of a hold stage on the routed database (``top-rtl-10-hold-probe``, 4 threads, not in the
+flow): extraction, ``repair_timing -hold`` with a 10 ps margin on both corners' SPEF, legalization of
+the new cells alone, their nets' wires destroyed, incremental global route and ``detailed_route``.
+Repair put in 176 buffers and stopped at -6.9 ps at FF (RSZ-0064). The detailed route then routed
+every net again rather than the 344 touched ones: 436,266 violations at 20% of its first pass, 14
+minutes in, when it was stopped. The stage was taken out again.
+
+Changes for ``top-rtl-11`` (commits ``01eb636`` to ``e0632ea``):
+
+- RTL (after freeze, reason in the specification's RTL freeze section): each staging FIFO keeps four
+  copies of its read pointer and half select, one for each 15-bit slice of its head's LLRs.
+- The late ``d1_llr`` clock (``late_branches``) is gone.
+- Global route repairs hold on placement's wire estimates (``route_hold_parasitics``) and the setup
+  passes on the router's, and puts a ``BUFx2`` (RVT) in front of each endpoint that repair leaves under
+  the hold margin where its setup slack at SS keeps 35 ps (``route_hold_buffer``). A first global
+  route of this run with the estimates alone left hold repair at -6.5 ps (RSZ-0064, -8.7 ps before
+  it), and then stopped on an error, since its script had been edited while it ran (OpenROAD reads
+  the script as it goes). A probe of the endpoint buffers alone on ``top-rtl-10``'s global-route
+  database took the worst hold there from -57.8 to -30.5 ps with 776 buffers in three passes.
+- The copies' first form failed to compile in Icarus (``make xcheck``), so the run was started again
+  from synthesis with the form of ``e0632ea``.
+
+``top-rtl-11``: copied read pointers, no late clock, hold on placement's estimates
+----------------------------------------------------------------------------------
+
+Built by ``make top`` (8 threads) from synthesis on, on the unchanged ``lane-rtl-15``, with the RTL
+and scripts of commit ``e0632ea`` (the global route of ``ec3def5``; ``b77290d`` changed that stage
+afterwards and has not been run through). Synthesis: 40,181 cells. Scan: chains of 4,739, 4,738 and
+591 of the top's flops behind the lanes' segments, ``scan_in`` now on the west edge beside
+``u_lane0``.
+
+Clock tree: tap arrivals 226.0 to 227.8 ps at SS (spread 1.8 ps) and 145.0 to 146.4 ps at FF (1.4
+ps) on placement parasitics; branch window 438.9 to 488.9 ps (50 early branches, 98 delay buffers);
+the top's registers at 431.9 to 488.1 ps. After the tree's repair: setup -12.9 ps at SS, hold met.
+
+Global route: no overflow; 568,800 um of wire. Before repair setup -72.9 ps at SS; after both rounds,
+on the router's estimates, setup +3.0 ps at SS and hold -23.3 ps at FF (48 endpoints, equalizer
+inputs), whose hold buffers the setup repair after the hold pass had taken out; the endpoint buffers
+added 73 and 81 in the two rounds. Hold buffers 11.2% of the top's cell area (12,348).
+
+Detailed routing: 1 h 51 min on 8 threads, six passes (21,128, 3,454, 2,821, 125, 13 and 0
+violations). The ECO made 222 swaps (183 for slew, 39 for setup, none for port skew). The flow's final
+report: setup +3.6 ps at SS, hold -29.1 ps at SS and -28.6 ps at FF (34 endpoints, all equalizer
+inputs).
+
+Sign-off, ``signoff run signoff/dmp_top.toml -j 14 --record`` (both modes, all corners):
+
+.. code-block:: text
+
+   FAIL  slack        24 of 32 items passed
+         setup, output_setup: pass at every corner (the pending rows for them now fail as stale)
+         fail hold/func/FF: -0.031068 ns, eq_desc[12] to u_ingress.capture[268]_reg/D; 109 of 21046 endpoints miss
+         fail hold/func/TT and SS: -31.1 and -30.0 ps, the same path; 9 and 7 endpoints; shift alike
+   FAIL  clocks       fail slew/func and shift/TT: 74.313 ps (at most 60), ring_data[12]_reg/CLK; 6 of 10072 pins over
+   OPEN  ir           drop/VDD 3.1768 %, drop/VSS 3.5097 % (at most 2), at u_lane0's supply pins, as in top-rtl-10
+   FAIL  lvs, electrical: only their pending rows, which nothing fails under any more (the open at
+         u_lane0/ring_in_data[0], the four slew pins)
+   PASS  equiv, rtl, size, crossings, structure, design, bench, coverage, grid, placement, macros,
+         parasitics, corners, power, gatesim (22 of 22), mutants, exceptions, constrained, sdc, routing
