@@ -26,3 +26,4 @@ top-rtl-10-gr-probe,dmp_top,rtl,6_1_global_route (probe on top-rtl-10's 5_2_cts:
 lane-rtl-15-rebuild,dmp_lane,rtl,6_final and views (make signoff's lane half from an empty build at 3d53bc8; files identical to lane-rtl-15),12.3,0,6.5,0,0,2115,53.4,6.2,top_clock_tree.rst
 top-rtl-10-hold-probe,dmp_top,rtl,6_2 hold stage on top-rtl-10's routed database (probe; 176 hold buffers; detailed route re-routed every net and was stopped at 436,266 violations, 20% into its first pass),,,-6.9,,,,,,top_clock_tree.rst
 top-rtl-11-gr-probe,dmp_top,rtl,6_1_global_route (probe of b77290d on top-rtl-11's 5_2_cts; 6 threads),-12.8,-25.9,-6.3,0,,,,,top_clock_tree.rst
+top-rtl-11,dmp_top,rtl (e0632ea),6_final (signoff FAIL: slack hold clocks; ir open; lvs electrical only on stale pending rows; levels on the lane's report after the RTL change),3.6,0,-31.1,0,0,8054,87.0,11.5,top_clock_tree.rst

@@ -426,5 +426,25 @@ Sign-off, ``signoff run signoff/dmp_top.toml -j 14 --record`` (both modes, all c
    OPEN  ir           drop/VDD 3.1768 %, drop/VSS 3.5097 % (at most 2), at u_lane0's supply pins, as in top-rtl-10
    FAIL  lvs, electrical: only their pending rows, which nothing fails under any more (the open at
          u_lane0/ring_in_data[0], the four slew pins)
+   FAIL  levels       dmp_lane: its report says PASS, but changed since: rtl/dmp_staging.sv (a file
+         that only the top uses). The lane's sign-off, run again on lane-rtl-15 (-j 8 --record), gave
+         SIGNOFF PASS (27 passed), and signoff run --only levels at the top then passed.
+   PASS  drc          on 314 of the die's 1,568 windows (1,827 s)
    PASS  equiv, rtl, size, crossings, structure, design, bench, coverage, grid, placement, macros,
          parasitics, corners, power, gatesim (22 of 22), mutants, exceptions, constrained, sdc, routing
+   SIGNOFF FAIL dmp_top: 23 passed; failed: lvs, slack, clocks, electrical, levels; open: ir
+
+Sign-off's figures: 40,173 cells synthesized, cell area 8,053.7 um2, wire length 487,340 um (667,799
+in ``top-rtl-10``), power 301.8 mW. Flat timing over both levels (``make flat-timing``, sign-off's
+netlists and SPEF): setup +1.4 ps at SS and +84.4 ps at FF in func, +154.3 and +460.2 ps in shift;
+hold -49.2 ps at SS and -40.5 ps at FF in both modes (equalizer inputs; at FF also the
+``ring_out_data`` outputs, -20.2 ps, which sign-off does not list); insertion 492.0 ps and skew 78.3 ps
+at SS. The top's target checks (``scripts/check_targets.tcl``, run by hand after the flat timing's
+hold failure stopped ``make check-targets-top``) all pass: SLVT 7.9% of 179,112 cells, hold buffers
+9.7% of the cell area over both levels (top 11.1%), lane utilization 53.41%, channels 9.936 to 9.984
+um, clock insertion 492.0 ps and skew 78.3 ps, tap spread 3.4 ps at SS and 3.3 ps at FF. The scan
+shift simulation was not run on this layout.
+
+Next steps: run the top through ``b77290d``'s global route and on to sign-off; shorten the ring
+clock's long leaf net; the grid at the lane pins' middles (stacks centred on the middles, or cuts per
+via); the lanes' pins drawn as long as the abstract's.

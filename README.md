@@ -4,37 +4,38 @@
 
 ![routed top level](doc/images/dmp_top_6_final.png)
 
-The routed top level of `top-rtl-10`: eight lanes in two rows about the spine, the M8 and M9 mesh over the die (M8 now through each lane row's middle), and the top's logic and wiring in the spine and the channels between the lanes. Made with `scripts/layout_picture.py` from the flow's `6_final.def`, as `make pictures PICTURE_STAGE=6_final` does after writing that DEF from the database.
+The routed top level of `top-rtl-11`: eight lanes in two rows about the spine, the M8 and M9 mesh over the die (M8 through each lane row's middle), and the top's logic and wiring in the spine and the channels between the lanes. Made with `scripts/layout_picture.py` from the flow's `6_final.def`, as `make pictures PICTURE_STAGE=6_final` does after writing that DEF from the database.
 
 ## Status
 
-The design is not signed off: the lane is, the top is not. `signoff run signoff/dmp_lane.toml` on the routed lane `lane-rtl-15`, repeated with the bench of commit `ea11736`, gave SIGNOFF PASS (27 checks passed, seven not applicable), and a rebuild of the lane from a clean checkout of commit `3d53bc8` into an empty build folder reproduced its layout, netlist and views byte for byte in 37 minutes (`lane-rtl-15-rebuild`). The top's latest run, `top-rtl-10` (`make top` with the fixes for `top-rtl-9`'s misses), went to GDS and through a full `signoff run signoff/dmp_top.toml` in both modes, which gave SIGNOFF FAIL: 21 checks passed; slack, lvs and electrical failed, ir stays open, and equiv, rtl, clocks and drc failed only on pending rows that nothing fails under any more. Each miss stands in `signoff/pending` with its figure. The figures below come from the runs named in the last column (`runs/runs.csv`, `runs/*.rst`) on the RTL frozen at commit `6ba873d`; the top's come from `top-rtl-10`, built from the scripts of commit `f1538d8`, and the scripts of the commit that adds this paragraph differ from those in the scan input pins (`3d53bc8`) and in global route, which is back at `top-rtl-9`'s sequence (`d5f244a`).
+The design is not signed off: the lane is, the top is not. `signoff run signoff/dmp_lane.toml` on the routed lane `lane-rtl-15`, repeated with the bench of commit `ea11736`, gave SIGNOFF PASS (27 checks passed, seven not applicable), and a rebuild of the lane from a clean checkout of commit `3d53bc8` into an empty build folder reproduced its layout, netlist and views byte for byte in 37 minutes (`lane-rtl-15-rebuild`). The top's latest run, `top-rtl-11` (`make top` from synthesis, with the RTL and scripts of commit `e0632ea`), went to GDS and through a full `signoff run signoff/dmp_top.toml` in both modes, which gave SIGNOFF FAIL: setup and the output budgets now pass at every corner, and the LVS open and the slew pins of `top-rtl-10` are gone; hold at the equalizer inputs (-31.1 ps at FF), six ring-clock pins over the clock slew limit and the IR drop are open, each in `signoff/pending` with its figure (lvs and electrical failed only on their stale pending rows, now removed; levels failed because the lane's report predated the RTL change, in a file that only the top uses: the lane's sign-off, run again on `lane-rtl-15`, gave SIGNOFF PASS, and `signoff run --only levels` at the top then passed). The figures below come from the runs named in the last column (`runs/runs.csv`, `runs/*.rst`). The RTL was frozen at commit `6ba873d`; one change after freeze, with its reason in the specification's RTL freeze section, copies the staging read pointers (`01eb636`, `e0632ea`) and touches only the top. The scripts of the commit that adds this paragraph differ from `top-rtl-11`'s in global route (`b77290d`: the endpoint hold buffers come after the last setup repair of each round), which a probe has run to the end of global route only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +12.3 ps; top -170.9 ps (608 endpoints: `scan_in` to `u_lane0` across the die, and `r1_context` into `re_slot`); flat over both levels -287.0 ps | `signoff` on `lane-rtl-15` and `top-rtl-10`; `make flat-timing` |
-| hold | WNS >= 0 at every corner | lane +6.5 ps; top -49.1 ps at SS, -43.3 ps at FF (equalizer inputs into the ingress capture registers); flat -65.2 ps at SS, -53.3 ps at FF | same |
+| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +12.3 ps; top met at every corner; flat over both levels +1.4 ps | `signoff` on `lane-rtl-15` and `top-rtl-11`; `make flat-timing` |
+| hold | WNS >= 0 at every corner | lane +6.5 ps; top -30.0 ps at SS, -31.1 ps at FF (equalizer inputs into the ingress capture registers); flat -49.2 ps at SS, -40.5 ps at FF | same |
 | throughput | at least 7.975 REs a cycle (9.8 GRE/s) | 8.000 | bench `+test=workload` |
 | latency, last RE in to last LLR out | at most 22 cycles | 18 | bench `+test=latency` |
-| size | about 175,000 placed cells, 32 SRAMs | 178,226 cells (8 x 15,250 in the lanes and 56,226 at the top, fill and taps aside); 32 SRAMs | own check on `top-rtl-10` |
+| size | about 175,000 placed cells, 32 SRAMs | 179,112 cells over both levels (fill and taps aside); 32 SRAMs | own check on `top-rtl-11` |
 | lane utilization | 53% in a 1:1.2 outline | 53.41% in the frozen outline of 111.888 x 134.460 um | `signoff` and own check on `lane-rtl-15` |
-| die areas | | lane 111.888 x 134.460 um (15,044 um2); top 481.950 x 313.470 um (151,077 um2) | `signoff` on `lane-rtl-15`, `top-rtl-10` |
-| channels between lanes | at most 10 um | 9.936 to 9.984 um | own check on `top-rtl-10` |
-| SLVT share | at most 25% of cells | 10.4% of both levels' cells | own check on `top-rtl-10` |
-| hold buffers | under 10% of cell area | 9.6% over both levels (top 10.8%, each lane 9.1%) | own check on `top-rtl-10` |
-| clock insertion and skew | 595 ps and 100 ps over both levels | 510.3 ps and 143.9 ps at SS by flat timing: the skew target is missed (102.6 ps in `top-rtl-9`), mostly by the `d1_llr` registers' late clock | own check on `top-rtl-10` |
-| tap arrival spread | 20 ps at SS and FF | 17.3 ps at SS, 10.8 ps at FF (extracted) | own check on `top-rtl-10` |
-| static IR drop | 1% lane, 2% top | lane 0.66%; top 3.18% on VDD and 3.51% on VSS (10.75% and 8.15% in `top-rtl-9`) | `signoff` on `lane-rtl-15` and `top-rtl-10` |
-| DRC, LVS | `signoff` PASS | lane PASS; top DRC passed on the deck's 314 sampled windows (the M6.W.2 and V7.M7.EN.1 markers of `top-rtl-9` gone), LVS one open net at `u_lane0/ring_in_data[0]` | same |
-| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20; top passed its bars; lines and branches 100% and 100% in the lane, 100% and 99.68% at the top | `signoff` on `lane-rtl-15` and `top-rtl-10` |
+| die areas | | lane 111.888 x 134.460 um (15,044 um2); top 481.950 x 313.470 um (151,077 um2) | `signoff` on `lane-rtl-15`, `top-rtl-11` |
+| channels between lanes | at most 10 um | 9.936 to 9.984 um | own check on `top-rtl-11` |
+| SLVT share | at most 25% of cells | 7.9% of both levels' cells | own check on `top-rtl-11` |
+| hold buffers | under 10% of cell area | 9.7% over both levels (top 11.1%, each lane 9.1%) | own check on `top-rtl-11` |
+| clock insertion and skew | 595 ps and 100 ps over both levels | 492.0 ps and 78.3 ps at SS by flat timing | own check on `top-rtl-11` |
+| tap arrival spread | 20 ps at SS and FF | 3.4 ps at SS, 3.3 ps at FF (extracted) | own check on `top-rtl-11` |
+| static IR drop | 1% lane, 2% top | lane 0.66%; top 3.18% on VDD and 3.51% on VSS (grid unchanged since `top-rtl-10`) | `signoff` on `lane-rtl-15` and `top-rtl-11` |
+| DRC, LVS | `signoff` PASS | lane PASS; top DRC passed on the deck's 314 sampled windows, LVS: no open or short (traced to the lanes' pins; the group failed only on its stale pending row) | same |
+| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20; top passed its bars; lines and branches 100% and 100% in the lane, coverage passed at the top | `signoff` on `lane-rtl-15` and `top-rtl-11` |
 
-Closed: the lane to GDS at the frozen outline, SIGNOFF PASS, and its rebuild from a clean checkout; the top to GDS with zero routing violations, full `signoff` runs at both levels in both modes, flat timing over both levels at SS and FF in both modes, the top's target checks, and the scan shift through the top's three chains on `top-rtl-9` (no wrong bit, `make scan-shift-top`; not run on `top-rtl-10`); coverage in CI; RTL freeze (`doc/specification.rst`, section RTL freeze); the lanes' scan inputs as in the RTL (equiv and rtl pass their items); trees for the ring clock's gated nets; the grid's M6 landings and the last row's rail. Open, each in `signoff/pending` or below:
+Closed: the lane to GDS at the frozen outline, SIGNOFF PASS, and its rebuild from a clean checkout; the top to GDS with zero routing violations, full `signoff` runs at both levels in both modes, flat timing over both levels at SS and FF in both modes, the top's target checks (all pass on `top-rtl-11`), and the scan shift through the top's three chains on `top-rtl-9` (no wrong bit, `make scan-shift-top`; not run on `top-rtl-10` or `top-rtl-11`); coverage in CI; RTL freeze (`doc/specification.rst`, section RTL freeze); the top's setup and output budgets; the LVS open and the slew pins of `top-rtl-10`. Open, each in `signoff/pending` or below:
 
-- the top's setup: the scan inputs now face `u_lane0`'s scan inputs (`3d53bc8`, not yet run); the staging read pointers into `d1_llr` need a shorter path, since the late `d1_llr` clock of `top-rtl-10` is undone by the ECO's port-skew swaps and breaks the skew target; `r1_context` into `re_slot` and `re_restart`, and `eq_ready`'s output budget, not yet read;
-- the top's hold at the equalizer inputs, which every variant of global route left near zero and routing and extraction took to about -40 ps: it needs a hold repair on the routed database;
-- the top's IR drop (3.18% and 3.51% after the first grid change; the lane pins' middles, where sign-off puts each pin's current, need more via cuts), four pins over the slew limit, and the LVS open at `u_lane0/ring_in_data[0]`;
-- nets from the top's distribution logic to the eastern lanes' `re_*` pins routed 230 um on M2 (up to 950 ps of slew by the ECO's own 310 ps limit in `top-rtl-9`);
-- `make signoff` from an empty `build/` has been run only as far as the lane (37 minutes); the top takes about 4 hours to GDS (`top-rtl-10`: detailed routing 2 h 23 min), sign-off 35 minutes and the top's scan shift about 1 h 45 min in Icarus, so the whole target does not fit in one working session yet.
+- the top's hold at the equalizer inputs: between hold at FF and setup at SS their window is about 20 ps at FF, because the clock's 5% derating counts on the whole path to the inputs' reference register and to the capture register with no common part credited; global route's setup repair took hold buffers out there, and `b77290d` puts the endpoint buffers after it (probed at global route: -6.3 ps at FF on the router's estimates, -0.9 ps on placement's; not yet routed). A hold stage on the routed database was probed and dropped, since its detailed route re-routed every net;
+- six ring-clock pins at 74.3 ps of slew at TT (limit 60), on a leaf net that reaches 42 um from its buffer;
+- the top's IR drop (3.18% and 3.51%): sign-off puts each lane pin's current at the pin's middle, and the M8 pair there stands astride the middle, each line 1 um off it, so the current crosses M5, one 8-cut stack and M8 to reach M9;
+- `eq_ready`'s output budget passed in `top-rtl-11`, but the register sits between its fan-in at column 1 and the west edge with little slack on either side (read on `top-rtl-10`, `runs/top_clock_tree.rst`);
+- the lanes' pins in the abstract take in the wire that goes on from them, which the lane's GDS does not label as pin: `top-rtl-10`'s LVS open came from a top wire that joined there;
+- `make signoff` from an empty `build/` has been run only as far as the lane (37 minutes); the top takes about 3 hours to GDS (`top-rtl-11`: detailed routing 1 h 51 min), sign-off about 20 minutes and the top's scan shift about 1 h 45 min in Icarus, so the whole target does not fit in one working session yet.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
