@@ -113,7 +113,7 @@ The budgets assume that each input is driven by the equivalent of a ``BUFx4_ASAP
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. The block is fed at points on these straps on a 50-um pitch for each rail, about 60 points per rail, as a bump array would feed it. Its static IR drop is held within 3% of the supply per rail, measured from those feed points, of which 2% is spent in the top's grid and 1% inside the lanes. The chip's drop up to the feed points comes on top of this and belongs to the chip's own budget.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 2 um wide in VDD and VSS pairs on a 5-um pitch. The block expects a bump array on a 50-um pitch for each rail, with the first VDD bump 25 um and the first VSS bump 50 um in from the south-west corner in both directions (60 VDD and 54 VSS bumps), each on a pad of at least 16 um square that joins every strap of its net under it. Its static IR drop is held within 3% of the supply per rail, measured from those feed points, of which 2% is spent in the top's grid and 1% inside the lanes. The chip's drop up to the feed points comes on top of this and belongs to the chip's own budget.
 
 The 32 SRAMs are taken as 4 mW each (estimate), 128 mW in all. The power of the cells will come from the activity of the sustained workload run and will be given with the sign-off results.
 

@@ -566,7 +566,7 @@ The inside parts are ample. An input flop at the pin needs about 35 ps of setup 
 Power
 -----
 
-Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on M5 that cross the SRAMs' M4 supply pins, at a pitch of at most 8 um so that two pairs cross every 16.72-um SRAM. These straps are the lane's supply pins. The top has M5 straps in the spine and channels and an M8 and M9 mesh over the whole die, with via stacks from M8 down to the lanes' M5 straps where they cross. M6 and M7 carry no straps and are left to signals and the H-tree.
+Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on M5 that cross the SRAMs' M4 supply pins, at a pitch of at most 8 um so that two pairs cross every 16.72-um SRAM. These straps are the lane's supply pins. The top has M5 straps in the spine and channels and an M8 and M9 mesh over the whole die, of 2-um lines in VDD and VSS pairs, M8 on a pitch of about 10 um and M9 on 5 um. Via stacks join M8 to the M5 straps where they cross, the lanes' straps included. Across the middle of each lane run four M6 straps, VSS and VDD in turn, each joined to every lane pin of its net, and M7 straps beside each pin pair carry the current from them up to M8. The static analysis draws a lane's current from the middle of each pin, and with the via stacks alone, the nearest about 1 um from the middle, the drop at the lanes' pins was 20 mV (run ``top-rtl-11``). M6 and M7 are otherwise left to signals and the H-tree.
 
 .. list-table:: Static IR drop budget, per rail
    :header-rows: 1
@@ -584,7 +584,7 @@ Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on
      - 3%
      - 18.9 mV
 
-Each SRAM is taken as 4 mW (estimate), 16 mW per lane and 128 mW for the block. The cells' power will come from the activity of the workload run, and the strap widths are set from the first IR-drop run on that figure. The top is fed at points on the M9 straps on a 50-um pitch for each rail, as a bump array would feed it, about 60 per rail over the die.
+Each SRAM is taken as 4 mW (estimate), 16 mW per lane and 128 mW for the block. The cells' power will come from the activity of the workload run, and the strap widths are set from the first IR-drop run on that figure. The top is fed by a bump array on a 50-um pitch for each rail, the VSS array offset from the VDD array by half a pitch in both directions, 60 VDD and 54 VSS bumps over the die. Each bump lands on a 16-um pad, which joins every M9 strap of its net under it. The sign-off analysis takes five points along each such strap under each pad. ``scripts/bump_sources.tcl`` writes them from the routed database into the sign-off configuration. Until run ``top-rtl-11`` the analysis fed the whole length of every M9 strap, which hid most of the mesh's drop. That run's grid, fed at one point for each bump, dropped 10.2% on VDD and 10.8% on VSS.
 
 Test
 ----

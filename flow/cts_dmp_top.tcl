@@ -264,6 +264,96 @@ clock_tree_synthesis -root_buf [cell_name $clock_root_buffer $flavour] \
   -buf_list [lmap buffer $clock_buffers {cell_name $buffer $flavour}] \
   -clk_nets [join [lmap net [concat $local_nets $gated_nets [list $ring_net]] {$net getName}] " "] \
   -sink_clustering_enable -repair_clock_nets
+
+# ring clock leaves
+# the tree builder leaves each buffer of the ring clock's last level at its branch point, up to 42 um
+# from the registers that it drives (74 ps of clock slew at TT on ring_data, run top-rtl-11). a leaf
+# buffer further than ring_leaf_reach_um from the middle of its registers moves there. the ring clock
+# has 10 ns, so the arrivals that this shifts cost nothing.
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# the tree builder's dummy loads drive nothing and go with their leaf buffer
+proc is_dummy_load {inst} {
+  if {![string match {INV*} [[$inst getMaster] getName]] && ![is_clock_buffer $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set ring_leaves {}
+set frontier [list $ring_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend buffers [$output getNet]
+          }
+        }
+      }
+    }
+    if {[llength $buffers]} {
+      lappend next {*}$buffers
+    } elseif {[llength $loads] > 1} {
+      lappend ring_leaves $net
+    }
+  }
+  set frontier $next
+}
+foreach net $ring_leaves {
+  set driver ""
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  set blocks 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr blocks
+    }
+    if {[is_dummy_load [$iterm getInst]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    incr x_sum $x
+    incr y_sum $y
+    incr count
+  }
+  if {$driver eq "" || ![is_clock_buffer $driver] || $blocks || !$count} {
+    continue
+  }
+  set x [expr {$x_sum / $count}]
+  set y [expr {$y_sum / $count}]
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance > $ring_leaf_reach_um} {
+    $driver setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+    }
+    puts [format "ring clock leaf [$net getName]: %d registers, its buffer moved %.1f um" $count $distance]
+  }
+}
 detailed_placement -max_displacement $legalize_reach_um
 
 # insertion matched to the lanes

@@ -24,10 +24,10 @@ proc lane_middles {} {
 }
 set middles [lane_middles]
 set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
-set m8_pitch $mesh_pitch_um
+set m8_pitch $m8_pitch_um
 if {[llength $middles] > 1} {
   set distance [expr {[lindex $middles end] - [lindex $middles 0]}]
-  set m8_pitch [expr {$distance / max(1, round($distance / $mesh_pitch_um))}]
+  set m8_pitch [expr {$distance / max(1, round($distance / $m8_pitch_um))}]
 }
 # the offset places the first line's centre; its pair partner follows one width and spacing above
 set m8_first [expr {[lindex $middles 0] - ($mesh_width_um + $mesh_spacing_um) / 2.0}]
@@ -36,8 +36,10 @@ puts [format "M8 mesh: pitch %.4f um, first line centred at %.3f um, lane middle
   [expr {$core_bottom + $m8_offset}] [join $middles " "]]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width_um -spacing $mesh_spacing_um \
   -pitch $m8_pitch -offset $m8_offset
+
+# the bumps feed the M9 straps, and a lane's current runs along them to the nearest bump row
 add_pdn_stripe -grid core -layer M9 -width $mesh_width_um -spacing $mesh_spacing_um \
-  -pitch $mesh_pitch_um -offset [expr {$mesh_pitch_um / 2}]
+  -pitch $m9_pitch_um -offset [expr {$m9_pitch_um / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 # the default via arrays break the V5 to V7 spacing rules in a stack, and V8 needs the wider pitch. the
@@ -47,10 +49,70 @@ add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch {0.078 0.07
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # lanes
-# each lane's supply pins are its M5 straps, which the mesh reaches by via stacks. the halo keeps the
-# core's straps off the lanes; above and below a lane it is under half a row of the placement halo, so
-# that the straps still cross the rails of the last row beside the lane (with the full halo that row's
-# VDD rail took its supply from the channels alone, 67.7 mV down at the west end, run top-rtl-9).
-define_pdn_grid -name lanes -voltage_domains Core -macro -cells $block_master \
-  -halo [list $lane_halo_um $lane_pdn_halo_y_um $lane_halo_um $lane_pdn_halo_y_um]
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_max_rows
+# each lane's supply pins are its M5 straps, and the static analysis draws a lane's current from each pin
+# at its middle. across every lane's middle runs a set of four M6 straps, the nets in turn, so that each
+# pin has its own net's M6 strap next to the middle. M7 straps beside each pin pair carry the current up
+# to the M8 lines. with only the M5 to M8 stacks, each about 1 um from the middle, the drop at the lanes'
+# pins was 20 mV (run top-rtl-11). those stacks stay wherever an M8 line crosses a pin.
+proc lane_pin_boxes {orient} {
+  global block_master
+  set master [[ord::get_db] findMaster $block_master]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set x0 [ord::dbu_to_microns [$box xMin]]
+        set x1 [ord::dbu_to_microns [$box xMax]]
+        if {$orient eq "R180"} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        lappend boxes [list $x0 $x1 $type]
+      }
+    }
+  }
+  return [lsort -real -index 0 $boxes]
+}
+
+proc lanes_by_orient {orient} {
+  global block_master
+  set patterns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master && [$inst getOrient] eq $orient} {
+      lappend patterns "^[$inst getName]\$"
+    }
+  }
+  return $patterns
+}
+
+set lane_height [ord::dbu_to_microns [[[ord::get_db] findMaster $block_master] getHeight]]
+foreach orient {R0 R180} {
+  set instances [lanes_by_orient $orient]
+  if {![llength $instances]} {
+    continue
+  }
+  # the first pin pair, and the next pin of the first pin's net
+  set boxes [lane_pin_boxes $orient]
+  lassign [lindex $boxes 0] left_x0 left_x1 left_type
+  lassign [lindex $boxes 1] right_x0 right_x1 right_type
+  set pin_pitch [lindex [lsearch -all -inline -index 2 $boxes $left_type] 1 0]
+  set pin_pitch [expr {$pin_pitch - $left_x0}]
+  set m7_offset [expr {$left_x0 - $lane_m7_gap_um - $lane_m7_width_um / 2}]
+  set m7_spacing [expr {$right_x1 - $left_x0 + 2 * $lane_m7_gap_um}]
+
+  define_pdn_grid -name lanes_$orient -voltage_domains Core -macro -instances $instances \
+    -halo [list $lane_halo_um $lane_pdn_halo_y_um $lane_halo_um $lane_pdn_halo_y_um]
+  add_pdn_stripe -grid lanes_$orient -layer M6 -width $lane_m6_width_um -spacing $lane_m6_spacing_um \
+    -pitch [expr {2 * ($lane_m6_width_um + $lane_m6_spacing_um)}] -number_of_straps 2 \
+    -offset [expr {$lane_height / 2 - 1.5 * ($lane_m6_width_um + $lane_m6_spacing_um)}] -starts_with GROUND
+  add_pdn_stripe -grid lanes_$orient -layer M7 -width $lane_m7_width_um -spacing $m7_spacing \
+    -pitch $pin_pitch -offset $m7_offset -starts_with $left_type
+  add_pdn_connect -grid lanes_$orient -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_max_rows
+  add_pdn_connect -grid lanes_$orient -layers {M5 M6} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid lanes_$orient -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid lanes_$orient -layers {M7 M8} -cut_pitch {0.078 0.078}
+}

@@ -47,14 +47,25 @@ set strap_width_um 0.12
 set strap_spacing_um 0.072
 set strap_pitch_um 5.4
 set strap_offset_um 0.3
-set mesh_width_um 1.6
+# M8 and M9 lines may be at most 2 um wide. the M9 pitch carries the lanes' current to the bump rows
+# (VDD 2.05% and VSS 2.50% of drop at a pitch of 10 um, 1.43% and 1.76% at 5 um, in a probe on
+# top-rtl-11's database); M8 keeps the wider pitch, since each of its lines adds via stacks from M5
+# that take M6 and M7 tracks.
+set mesh_width_um 2.0
 set mesh_spacing_um 0.4
-set mesh_pitch_um 20.0
+set m8_pitch_um 10.0
+set m9_pitch_um 5.0
 # via stacks from M5 to M8 keep to this many rows of cuts: with 8 the M6 landing is 600 nm tall, under
 # the 640 nm of M6.W.2 and not an even multiple of the 32 nm minimum width (M6.W.3)
 set stack_max_rows 8
 # the core straps' keep-out above and below a lane, inside the rows' cut at lane_halo_um
 set lane_pdn_halo_y_um 0.5
+# the M6 straps across each lane's middle, and the M7 straps beside each of its pin pairs. M6 and M7 may
+# be at most 640 nm wide, and 544 nm is the widest M7 in the technology's width table.
+set lane_m6_width_um 0.6
+set lane_m6_spacing_um 0.072
+set lane_m7_width_um 0.544
+set lane_m7_gap_um 0.2
 
 # placement
 set min_route_layer M2
@@ -104,6 +115,8 @@ set htree_tap_offset_um 2.0
 # the local trees' own buffers, by the tree builder
 set clock_buffers {BUFx4 BUFx8 BUFx12}
 set clock_root_buffer BUFx12
+# a ring clock leaf buffer further than this from the middle of its registers moves there
+set ring_leaf_reach_um 10.0
 set clock_wire_layer M6
 set cts_setup_margin_ps 20
 set cts_hold_margin_ps 10
