@@ -4,9 +4,14 @@ set -euo pipefail
 level=${LEVEL:?LEVEL is dmp_lane or dmp_top}
 db=${DB:?DB is the stitched database}
 out=${OUT:-build/scan_shift/$level}
+simulator=${SIM:-verilator}
 openroad="openroad -no_init -exit -threads ${THREADS:-2}"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
+if [ "$simulator" != verilator ] && [ "$simulator" != icarus ]; then
+  echo "NOT-RUN scan_shift $level: SIM is verilator or icarus"
+  exit 1
+fi
 if [ ! -f "$db" ]; then
   echo "NOT-RUN scan_shift $level: no database $db"
   exit 1
@@ -19,14 +24,21 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # cell models for every threshold flavour
-# the kit ships RVT models only, so the other flavours are renamed copies. flop outputs get 50 ps of
-# delay, because with zero-delay clock buffers a flop deeper in the tree would otherwise capture its
-# neighbour's new value in the same edge. the specify blocks are dropped, since the simulation has no
-# timing, and the delayed inputs that their timing checks drove are tied to the pins.
+# the kit ships RVT models only, so the other flavours are renamed copies. the specify blocks are dropped,
+# the delayed inputs of their timing checks are tied to the pins and the notifiers become constants.
+# flops must not race through the zero-delay clock buffers, so for Icarus each flop output gets 50 ps of
+# delay. in Verilator that delay is a timed event per flop, slow to build and run, so there the flop
+# primitive becomes a nonblocking assignment, which its scheduler applies once the clock tree has settled.
+if [ "$simulator" = verilator ]; then
+  flop='s/^\(\s*\)altos_dff (\(\w*\), [^,]*, \(\w*\), \(\w*\), \w*);/'
+  flop+='\1reg \2_state;\n\1always @(posedge \3) \2_state <= \4;\n\1assign \2 = \2_state;/'
+else
+  flop='s/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /'
+fi
 for tag in R L SL; do
   for file in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
-    sed -e '/^\s*specify/,/^\s*endspecify/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$tag/g" \
-      -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' "$file" |
+    sed -e '/^\s*specify/,/^\s*endspecify/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$tag/g" -e "$flop" \
+      -e '/^\s*reg notifier;/d' -e "s/\bnotifier\b/1'b0/" "$file" |
     awk '{ print }
       /^[ \t]*wire delayed_/ {
         gsub(/wire|[,;]/, " ")
@@ -38,6 +50,10 @@ for tag in R L SL; do
       }'
   done
 done > "$out/cells.v"
+if [ "$simulator" = verilator ] && ! grep -q '_state <= ' "$out/cells.v"; then
+  echo "NOT-RUN scan_shift $level: no flop model was rewritten for Verilator"
+  exit 1
+fi
 
 # netlists and chain lengths
 netlists=()
@@ -54,8 +70,21 @@ netlists+=("$out/$level/$level.v")
 
 # simulation
 plusargs=$(awk '{printf "+length%s=%s +inverting%s=%s ", $2, $4, $2, $6}' "$out/$level/chains.txt")
-iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb $([ "$level" = dmp_top ] && echo -DTOP) \
-  tb/scan_shift_tb.sv "${netlists[@]}" tb/models/fakeram_256x128.sv "$out/cells.v" > "$out/compile.log" 2>&1 \
-  || { tail -20 "$out/compile.log"; exit 1; }
-vvp -n "$out/shift.vvp" $plusargs | tee "$out/shift.log"
+defines=
+if [ "$level" = dmp_top ]; then
+  defines=-DTOP
+fi
+sources=(tb/scan_shift_tb.sv "${netlists[@]}" tb/models/fakeram_256x128.sv "$out/cells.v")
+case $simulator in
+  verilator)
+    verilator --binary --timing -j 4 -Wno-PINMISSING --top-module scan_shift_tb -Mdir "$out/verilator" \
+      $defines "${sources[@]}" > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; exit 1; }
+    "$out/verilator/Vscan_shift_tb" $plusargs | tee "$out/shift.log"
+    ;;
+  icarus)
+    iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb $defines "${sources[@]}" > "$out/compile.log" 2>&1 \
+      || { tail -20 "$out/compile.log"; exit 1; }
+    vvp -n "$out/shift.vvp" $plusargs | tee "$out/shift.log"
+    ;;
+esac
 grep -q '^scan_shift: PASS' "$out/shift.log"

@@ -146,7 +146,24 @@ foreach entry $summary {
   puts $channel "chain $index length $length inverting $inverted"
 }
 close $channel
-write_verilog $out/$design.v
+
+# netlist without physical cells
+# fillers, tap cells and decaps have no signal pins but are most of the instances, so they are left out.
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $out/$design.v
 
 foreach fault $faults {
   puts "FAIL chain structure: $fault"

@@ -113,7 +113,7 @@ module scan_shift_tb;
         failed++;
       end
     end
-    $display("scan_shift: %s, %0d of %0d chains failed", failed ? "FAIL" : "PASS", failed, CHAINS);
+    $display("scan_shift: %s, %0d of %0d chains failed", failed != 0 ? "FAIL" : "PASS", failed, CHAINS);
     $finish;
   end
 
