@@ -21,9 +21,7 @@ report_corner_summary $out/reports/6_1_global_route_before_repair.txt
 # repair leaves the top's equalizer inputs a few ps under the hold margin (RSZ-0064, top-rtl-10 and
 # top-rtl-11), where their setup slack at SS would still take a small buffer. each endpoint still under
 # the margin at either corner gets one route_hold_buffer in front of its pin per pass, if its setup
-# slack keeps that buffer's SS delay and route_hold_setup_margin_ps. at those inputs the window between
-# hold at FF and setup at SS is about 20 ps at FF: the clock's 5% derating counts on the whole path to
-# the inputs' reference register and to the capture register, with no common part credited.
+# slack keeps that buffer's SS delay and route_hold_setup_margin_ps.
 proc hold_endpoint_buffers {round} {
   global route_hold_buffer route_hold_buffer_delay_ps route_hold_margin_ps route_hold_setup_margin_ps
   global route_hold_passes vt_flavours
