@@ -29,8 +29,9 @@ proc hold_endpoint_buffers {round} {
   set dbu [$block getDbUnitsPerMicron]
   # one of the corners' copies of the cell, as insert_buffer takes one
   set cell [lindex [get_lib_cells [cell_name $route_hold_buffer [lindex $vt_flavours 1]]] 0]
-  set margin [sta::time_ui_sta [expr {$route_hold_margin_ps * 1e-12}]]
-  set room [sta::time_ui_sta [expr {($route_hold_buffer_delay_ps + $route_hold_setup_margin_ps) * 1e-12}]]
+  # in the user's time unit, which find_timing_paths and get_property use
+  set margin [sta::time_sta_ui [expr {$route_hold_margin_ps * 1e-12}]]
+  set room [sta::time_sta_ui [expr {($route_hold_buffer_delay_ps + $route_hold_setup_margin_ps) * 1e-12}]]
   set count 0
   for {set pass 0} {$pass < $route_hold_passes} {incr pass} {
     set names {}
