@@ -217,6 +217,76 @@ foreach round {1 2 3} {
   }
 }
 
+# hold: a register input still under the margin at either corner gets a delay cell in front of its pin,
+# the first of eco_hold_cells that meets the margin and keeps the setup margin at SS. the cells go in
+# here only to be measured, with no wire on their nets: flow/eco_apply.tcl inserts them on the routed
+# database and routes those nets. global route's hold repair reads estimated wires, and the routed ones
+# took some equalizer inputs to -31.1 ps at FF (top-rtl-11), with over 100 ps of setup left at SS.
+set holds {}
+if {[info exists eco_hold_cells]} {
+  # in the user's time unit, which find_timing_paths and get_property use
+  set hold_margin [sta::time_sta_ui [expr {$eco_hold_margin_ps * 1e-12}]]
+  set setup_floor [sta::time_sta_ui [expr {$eco_setup_margin_ps * 1e-12}]]
+  set masters [lmap cell $eco_hold_cells {$db findMaster [cell_name $cell [lindex $vt_flavours 0]]}]
+  set endpoints {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      dict set endpoints [get_full_name [get_property $path_end endpoint]] 1
+    }
+  }
+  set index 0
+  for {set round 0} {$round < $eco_hold_rounds && [dict size $endpoints]} {incr round} {
+  set next {}
+  foreach name [dict keys $endpoints] {
+    # output ports and the lanes' pins stay as they are
+    if {[catch {get_pins $name} pin] || ![llength $pin]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr index
+    set buffer_name eco_hold_$index
+    insert_buffer -buffer_cell [lindex [get_lib_cells [[lindex $masters 0] getName]] 0] -load_pins [list $pin] \
+      -buffer_name $buffer_name -net_name eco_hold_net_$index \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # insert_buffer may add a number to the names that it is given, so the cell is found as the pin's driver
+    set buffer ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set chosen ""
+    foreach master $masters {
+      $buffer swapMaster $master
+      if {[get_property $pin slack_max] < $setup_floor} {
+        break
+      }
+      set chosen $master
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      remove_buffers [list [$buffer getName]]
+      lappend log "hold: $name left as it is, no delay cell keeps its setup"
+      continue
+    }
+    $buffer swapMaster $chosen
+    lappend holds $name [$chosen getName]
+    lappend log [format "hold: %s for %s, now %.1f ps (setup %.1f ps)" [$chosen getName] $name \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+    if {[get_property $pin slack_min] < $hold_margin} {
+      dict set next $name 1
+    }
+  }
+  set endpoints $next
+  }
+}
+
 # reports
 set file [open $out/reports/6_4_eco.txt w]
 puts $file "swaps: [llength $log]"
@@ -229,4 +299,6 @@ puts [join $log "\n"]
 set file [open $out/6_4_eco_swaps.tcl w]
 puts $file "# written by flow/eco.tcl: instance and new master of each threshold swap"
 puts $file "set swaps [list [final_masters]]"
+puts $file "# endpoint pin and master of each delay cell"
+puts $file "set holds [list $holds]"
 close $file

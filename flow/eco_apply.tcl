@@ -16,6 +16,80 @@ foreach {name master_name} $swaps {
 }
 puts "applied [expr {[llength $swaps] / 2}] swaps"
 
+# delay cells
+# each goes in front of its endpoint pin, in the order that flow/eco.tcl chose them, so that a second
+# cell for one pin goes between the first and the pin. only the new cells move into legal places, and
+# only the nets on their pins are routed again, with every other wire in place.
+if {[info exists holds] && [llength $holds]} {
+  set_layers
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  set index 0
+  foreach {pin_name master_name} $holds {
+    set pin [get_pins $pin_name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    incr index
+    insert_buffer -buffer_cell [lindex [get_lib_cells $master_name] 0] -load_pins [list $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set new_insts {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $legalize_reach_um
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $out/reports/6_4_eco_drc.rpt -verbose 1
+  source flow/route_repair.tcl
+  set round [route_repair $out/reports/6_4_eco_drc.rpt]
+  set file [open $out/reports/6_4_eco_route.txt w]
+  puts $file "delay cells: [llength $new_insts]"
+  puts $file "nets routed again: [dict size $touched]"
+  puts $file "violations after routing: [drt::detailed_route_num_drvs]"
+  puts $file "repair rounds: $round"
+  close $file
+  check_antennas -report_file $out/reports/6_4_eco_antennas.txt
+
+  set fillers {}
+  foreach flavour $vt_flavours {
+    foreach master $fill_masters {
+      lappend fillers [cell_name $master $flavour]
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  puts "inserted [llength $new_insts] delay cells and routed [dict size $touched] nets again"
+}
+
 global_connect
 check_supplies $out/reports/6_4_eco
 write_db $out/6_4_eco.odb

@@ -161,3 +161,8 @@ set eco_setup_rounds 20
 # or this time, whichever is less, get a faster leaf buffer (the limit is 5% of the period)
 set eco_port_skew_pct 4.5
 set eco_port_skew_ps 36
+# register inputs under this hold margin get delay cells on the routed database, one more a round. the
+# flow's timing read hold 2.5 ps better than sign-off's on top-rtl-11 (-28.6 against -31.1 ps at FF).
+set eco_hold_margin_ps 8
+set eco_hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set eco_hold_rounds 2
