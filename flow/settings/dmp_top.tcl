@@ -48,12 +48,13 @@ set strap_spacing_um 0.072
 set strap_pitch_um 5.4
 set strap_offset_um 0.3
 # M8 and M9 lines may be at most 2 um wide. the M9 pitch carries the lanes' current to the bump rows
-# (VDD 2.05% and VSS 2.50% of drop at a pitch of 10 um, 1.43% and 1.76% at 5 um, in a probe on
-# top-rtl-11's database); M8 keeps the wider pitch, since each of its lines adds via stacks from M5
-# that take M6 and M7 tracks.
+# (VDD 2.01% at a 10 um pitch, 1.66% at 5 um, with M8 at 10 um, in probes on top-rtl-11's database). M8 keeps a wide
+# pitch: each of its lines adds via stacks from M5 whose M6 landings block tracks, and at a 10 um pitch
+# global route took long nets in the spine onto M2 and M3 (setup -393 ps at SS before repair, against
+# -87 ps at 20 um, in probes on top-rtl-12a's clock-tree database).
 set mesh_width_um 2.0
 set mesh_spacing_um 0.4
-set m8_pitch_um 10.0
+set m8_pitch_um 20.0
 set m9_pitch_um 5.0
 # via stacks from M5 to M8 keep to this many rows of cuts: with 8 the M6 landing is 600 nm tall, under
 # the 640 nm of M6.W.2 and not an even multiple of the 32 nm minimum width (M6.W.3)
@@ -161,8 +162,3 @@ set eco_setup_rounds 20
 # or this time, whichever is less, get a faster leaf buffer (the limit is 5% of the period)
 set eco_port_skew_pct 4.5
 set eco_port_skew_ps 36
-# register inputs under this hold margin get delay cells on the routed database, one more a round. the
-# flow's timing read hold 2.5 ps better than sign-off's on top-rtl-11 (-28.6 against -31.1 ps at FF).
-set eco_hold_margin_ps 8
-set eco_hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set eco_hold_rounds 2
