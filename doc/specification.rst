@@ -566,7 +566,7 @@ The inside parts are ample. An input flop at the pin needs about 35 ps of setup 
 Power
 -----
 
-Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on M5 that cross the SRAMs' M4 supply pins, at a pitch of at most 8 um so that two pairs cross every 16.72-um SRAM. These straps are the lane's supply pins. The top has M5 straps in the spine and channels and an M8 and M9 mesh over the whole die, of 2-um lines in VDD and VSS pairs, M8 on a pitch of about 10 um and M9 on 5 um. Via stacks join M8 to the M5 straps where they cross, the lanes' straps included. Across the middle of each lane run four M6 straps, VSS and VDD in turn, each joined to every lane pin of its net, and M7 straps beside each pin pair carry the current from them up to M8. The static analysis draws a lane's current from the middle of each pin, and with the via stacks alone, the nearest about 1 um from the middle, the drop at the lanes' pins was 20 mV (run ``top-rtl-11``). M6 and M7 are otherwise left to signals and the H-tree.
+Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on M5 that cross the SRAMs' M4 supply pins, at a pitch of at most 8 um so that two pairs cross every 16.72-um SRAM. These straps are the lane's supply pins. The top has M5 straps in the spine and channels and an M8 and M9 mesh over the whole die, of 2-um lines in VDD and VSS pairs, M8 on a pitch of about 20 um and M9 on 5 um. M8 is kept sparse because each of its lines adds a via stack at every M5 strap, whose M6 landing blocks M6 tracks, and at a 10-um pitch global routing took long nets in the spine onto M2 and M3. Via stacks join M8 to the M5 straps where they cross, the lanes' straps included. Across the middle of each lane run four M6 straps, VSS and VDD in turn, each joined to every lane pin of its net, and M7 straps beside each pin pair carry the current from them up to M8. The static analysis draws a lane's current from the middle of each pin, and with the via stacks alone, the nearest about 1 um from the middle, the drop at the lanes' pins was 20 mV (run ``top-rtl-11``). M6 and M7 are otherwise left to signals and the H-tree.
 
 .. list-table:: Static IR drop budget, per rail
    :header-rows: 1

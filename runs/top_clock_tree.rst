@@ -448,3 +448,116 @@ shift simulation was not run on this layout.
 Next steps: run the top through ``b77290d``'s global route and on to sign-off; shorten the ring
 clock's long leaf net; the grid at the lane pins' middles (stacks centred on the middles, or cuts per
 via); the lanes' pins drawn as long as the abstract's.
+
+Between ``top-rtl-11`` and ``top-rtl-12``: the bump feed, the grid at the lanes' middles, the ring leaves
+---------------------------------------------------------------------------------------------------------
+
+Sign-off's IR analysis had been fed over the whole length of every M9 strap, since the configuration
+named no sources, where the specification feeds the top from a bump array on a 50-um pitch. Fed at one
+point for each bump, ``top-rtl-11``'s grid dropped 10.2% on VDD and 10.8% on VSS. The configuration
+now lists feed points under each bump's 16-um pad (``scripts/bump_sources.tcl``), and the grid was
+redrawn in probes on ``top-rtl-11``'s routed database: its VDD and VSS wires were removed and
+``pdngen`` run again, and ``signoff run --only ir`` judged each copy (a configuration of the probe's
+own, pointing at the copy). Signal wires were left in place, so the probes say nothing about routing or
+DRC.
+
+.. list-table:: Worst static drop at the lanes' pins, bump feed (probes on ``top-rtl-11``)
+   :header-rows: 1
+
+   * - grid
+     - M8 / M9 pitch
+     - VDD
+     - VSS
+   * - as built (1.6-um lines), one feed point a bump
+     - 20 / 20 um
+     - 10.18%
+     - 10.80%
+   * - 2-um lines, an M6 pair across each lane's middle, M7 beside each pin pair
+     - 12.5 / 12.5 um
+     - 2.34%
+     - 2.88%
+   * - the same
+     - 10 / 10 um
+     - 2.05%
+     - 2.50%
+   * - the same
+     - 5 / 5 um
+     - 1.43%
+     - 1.76%
+   * - four M6 straps across each middle, the nets in turn
+     - 10 / 10 um
+     - 2.01%
+     - 1.98%
+   * - the same
+     - 5 / 5 um
+     - 1.43%
+     - 1.34%
+   * - the same (committed in ``b469e8e``)
+     - 10 / 5 um
+     - 1.66%
+     - 1.60%
+
+The lane pins' current leaves each pin at its middle in the analysis. The M6 straps take it there,
+through eight V5 cuts each, and the M7 straps carry it up to M8. The drop then follows the distance
+from a lane's middle to the nearest bump row on the M9 straps, which is why the M9 pitch counts and
+the M8 pitch hardly does. In the first probes ``pdngen`` dropped some of the new M9 straps without a
+message, where they met the old grid's M9 pins; the probe script now removes those pins first.
+
+The ring clock's leaf buffers stood at the tree builder's branch points, up to 42 um from their
+registers. A probe of the clock-tree stage on ``top-rtl-11``'s scan database (4 threads) with a
+smaller sink cluster (25 um, 12 sinks) left the ring tree as it was, since the tree builder does not
+cluster the ring's 81 registers. The stage now moves each ring leaf buffer and its dummy load to the
+middle of its registers when it is more than 10 um away. In a probe of the stage (4 threads) the five
+leaf buffers of ``ring_clk_regs`` moved 30 to 38 um and three others 14 to 20 um, and the timing after
+the tree's repair was as in ``top-rtl-11`` (setup -12.9 ps at SS, hold +8.0 ps at FF, on placement's
+estimates). Whether the leaf nets' slew now meets 60 ps is known only after routing.
+
+The scan shift simulation now runs in Verilator (``097df61``). On ``top-rtl-11`` it passed in 2 min
+19 s: 14,347, 14,346 and 1,247 flops, 512 bits through each chain, no bit wrong.
+
+``top-rtl-12a``: the grid's M8 at 10 um, stopped
+------------------------------------------------
+
+``make top`` from the grid (commits up to ``93efe74``, 8 threads) used M8 and M9 at 10 and 5 um. Placement
+and the clock tree came out as in the probes (setup -12.9 ps at SS and hold +8.0 ps at FF after the tree,
+on placement's estimates; hold buffers 7.9% of the top's cell area). The first global route then read
+-393.3 ps of setup at SS, and after the repair rounds -379.3 ps on the router's estimates (186
+endpoints), against +3.0 ps in ``top-rtl-11``. The worst paths end at lane pins or cross the spine, and
+their nets run on M2 and M3: a 215-um net from ``place8019`` in the spine to ``u_lane3/re_sinr[2]`` had
+253 M2 guides and a wire delay of 602 ps. The run was stopped ten minutes into detailed routing.
+
+The first global route alone, on the run's clock-tree database with the grid drawn again (probes, 4
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst setup at SS, router's estimates
+     - wire length
+   * - ``top-rtl-11``'s
+     - -92.9 ps
+     - 568,934 um
+   * - M8 at 20 um, M9 at 5 um, lane straps
+     - -87.1 ps
+     - 568,219 um
+   * - M8 at 10 um, M9 at 5 um, lane straps
+     - -393.3 ps
+     - 572,121 um
+
+Each M8 line adds a via stack from M5 at every strap of its net, and each stack's M6 landing blocks the
+M6 tracks across it, so that at 10 um the spine lost horizontal tracks on M6. The grid's M8 is back at
+20 um (``f2eb415``); the lane straps over the lanes did not change the global route.
+
+The global route's endpoint hold buffers had read their margins through ``sta::time_ui_sta``, which
+turned 10 ps into 1e-23 ps, so the pass looked only for negative slack and set no bound on setup
+(``93efe74`` corrects it). With the margins read in ps, ``top-rtl-12a``'s global route found 233
+endpoints under 10 ps and added 3 buffers, since the others had less than 32 ps of setup on the
+router's estimates.
+
+A hold stage of the ECO on the routed database was written (``e257cfd``) and tried on
+``top-rtl-11``'s filled database (4 threads): on the extracted wires the flow's timing had 34
+equalizer inputs under 0 ps at FF, with 47 to 124 ps of setup at SS, and chose one delay cell for each
+(``HB1xp67`` to ``HB4xp67``). Inserted and legalized, with only their nets' wires removed, the cells
+went to detailed routing, which visited every tile of the die: 50% of its first pass took 26 minutes
+and had 623 violations when the test was stopped. The top does not enable the stage yet.
