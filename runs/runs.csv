@@ -24,6 +24,11 @@ top-rtl-9,dmp_top,rtl,6_final (signoff FAIL: equiv rtl ir drc slack clocks),-40.
 top-rtl-10,dmp_top,rtl,6_final (signoff FAIL: slack lvs electrical; ir open; equiv rtl clocks drc only on stale pending rows),-170.9,-13130,-49.1,0,0,8020,87.1,19.4,top_clock_tree.rst
 top-rtl-10-gr-probe,dmp_top,rtl,6_1_global_route (probe on top-rtl-10's 5_2_cts: hold buffers do-not-touch in setup repair; full route each round),-539.3,-39513.9,-3.2,,,8420,87.2,,top_clock_tree.rst
 lane-rtl-15-rebuild,dmp_lane,rtl,6_final and views (make signoff's lane half from an empty build at 3d53bc8; files identical to lane-rtl-15),12.3,0,6.5,0,0,2115,53.4,6.2,top_clock_tree.rst
-top-rtl-10-hold-probe,dmp_top,rtl,6_2 hold stage on top-rtl-10's routed database (probe; 176 hold buffers; detailed route re-routed every net and was stopped at 436,266 violations, 20% into its first pass),,,-6.9,,,,,,top_clock_tree.rst
+top-rtl-10-hold-probe,dmp_top,rtl,6_2 hold stage on top-rtl-10's routed database (probe; 176 hold buffers; detailed route re-routed every net and was stopped at 436266 violations 20% into its first pass),,,-6.9,,,,,,top_clock_tree.rst
 top-rtl-11-gr-probe,dmp_top,rtl,6_1_global_route (probe of b77290d on top-rtl-11's 5_2_cts; 6 threads),-12.8,-25.9,-6.3,0,,,,,top_clock_tree.rst
 top-rtl-11,dmp_top,rtl (e0632ea),6_final (signoff FAIL: slack hold clocks; ir open; lvs electrical only on stale pending rows; levels on the lane's report after the RTL change),3.6,0,-31.1,0,0,8054,87.0,11.5,top_clock_tree.rst
+top-rtl-11-ir-probes,dmp_top,rtl,IR only: top-rtl-11's routed database with its grid drawn again and the bump feed (signoff --only ir; VDD/VSS 10.18/10.80% as built; 1.71/1.87% with the grid of f2eb415),,,,,,,,,top_clock_tree.rst
+top-rtl-11-cts-probes,dmp_top,rtl,5_2_cts (probes on top-rtl-11's scan database; 4 threads: smaller sink clusters left the ring tree as it was; ring leaf buffers moved to their registers),-12.9,-139.3,8.0,,,,,,top_clock_tree.rst
+top-rtl-12a,dmp_top,rtl (93efe74),6_1_global_route (M8 at 10 um; stopped in detailed routing: setup -379.3 ps at SS on the router's estimates),-379.3,-10391.2,-16.7,0,,,,,top_clock_tree.rst
+top-rtl-12a-gr-probes,dmp_top,rtl,first global route on top-rtl-12a's 5_2_cts (4 threads): setup -92.9 ps with top-rtl-11's grid; -87.1 with M8 at 20 um; -393.3 with M8 at 10 um,-87.1,,,0,,,,,top_clock_tree.rst
+top-rtl-11-eco-hold-test,dmp_top,rtl,6_4_eco with delay cells on top-rtl-11's filled database (4 threads; 34 cells; detailed route stopped at 50% of its first pass with 623 violations after 26 min; again on 6 threads: first pass 55 min and 998 violations then stopped),,,,,,,,,top_clock_tree.rst

@@ -547,7 +547,9 @@ threads):
 
 Each M8 line adds a via stack from M5 at every strap of its net, and each stack's M6 landing blocks the
 M6 tracks across it, so that at 10 um the spine lost horizontal tracks on M6. The grid's M8 is back at
-20 um (``f2eb415``); the lane straps over the lanes did not change the global route.
+20 um (``f2eb415``); the lane straps over the lanes did not change the global route. The IR probe on
+``top-rtl-11``'s database with the grid as committed there (M8 at 20 um) gave 1.71% on VDD and 1.87% on
+VSS (10.8 and 11.8 mV), fed from the bumps.
 
 The global route's endpoint hold buffers had read their margins through ``sta::time_ui_sta``, which
 turned 10 ps into 1e-23 ps, so the pass looked only for negative slack and set no bound on setup
@@ -560,4 +562,7 @@ A hold stage of the ECO on the routed database was written (``e257cfd``) and tri
 equalizer inputs under 0 ps at FF, with 47 to 124 ps of setup at SS, and chose one delay cell for each
 (``HB1xp67`` to ``HB4xp67``). Inserted and legalized, with only their nets' wires removed, the cells
 went to detailed routing, which visited every tile of the die: 50% of its first pass took 26 minutes
-and had 623 violations when the test was stopped. The top does not enable the stage yet.
+on 4 threads and had 623 violations when the test was stopped. Run again on 6 threads, while
+``top-rtl-12`` routed, the first pass took about 55 minutes and left 998 violations, and the test was
+stopped in the second pass. The other nets kept their wires (no pass reported more than about a
+thousand violations), but the stage costs a full pass of the router, so the top does not enable it yet.

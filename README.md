@@ -4,11 +4,22 @@
 
 ![routed top level](doc/images/dmp_top_6_final.png)
 
-The routed top level of `top-rtl-11`: eight lanes in two rows about the spine, the M8 and M9 mesh over the die (M8 through each lane row's middle), and the top's logic and wiring in the spine and the channels between the lanes. Made with `scripts/layout_picture.py` from the flow's `6_final.def`, as `make pictures PICTURE_STAGE=6_final` does after writing that DEF from the database.
+The routed top level of `top-rtl-11` (before the grid of `f2eb415`): eight lanes in two rows about the spine, the M8 and M9 mesh over the die (M8 through each lane row's middle), and the top's logic and wiring in the spine and the channels between the lanes. Made with `scripts/layout_picture.py` from the flow's `6_final.def`, as `make pictures PICTURE_STAGE=6_final` does after writing that DEF from the database.
 
 ## Status
 
-The design is not signed off: the lane is, the top is not. `signoff run signoff/dmp_lane.toml` on the routed lane `lane-rtl-15`, repeated with the bench of commit `ea11736`, gave SIGNOFF PASS (27 checks passed, seven not applicable), and a rebuild of the lane from a clean checkout of commit `3d53bc8` into an empty build folder reproduced its layout, netlist and views byte for byte in 37 minutes (`lane-rtl-15-rebuild`). The top's latest run, `top-rtl-11` (`make top` from synthesis, with the RTL and scripts of commit `e0632ea`), went to GDS and through a full `signoff run signoff/dmp_top.toml` in both modes, which gave SIGNOFF FAIL: setup and the output budgets now pass at every corner, and the LVS open and the slew pins of `top-rtl-10` are gone; hold at the equalizer inputs (-31.1 ps at FF), six ring-clock pins over the clock slew limit and the IR drop are open, each in `signoff/pending` with its figure (lvs and electrical failed only on their stale pending rows, now removed; levels failed because the lane's report predated the RTL change, in a file that only the top uses: the lane's sign-off, run again on `lane-rtl-15`, gave SIGNOFF PASS, and `signoff run --only levels` at the top then passed). The figures below come from the runs named in the last column (`runs/runs.csv`, `runs/*.rst`). The RTL was frozen at commit `6ba873d`; one change after freeze, with its reason in the specification's RTL freeze section, copies the staging read pointers (`01eb636`, `e0632ea`) and touches only the top. The scripts of the commit that adds this paragraph differ from `top-rtl-11`'s in global route (`b77290d`: the endpoint hold buffers come after the last setup repair of each round), which a probe has run to the end of global route only.
+The design is not signed off: the lane is, the top is not. `signoff run signoff/dmp_lane.toml` on the routed lane `lane-rtl-15`, repeated with the bench of commit `ea11736`, gave SIGNOFF PASS (27 checks passed, seven not applicable), and a rebuild of the lane from a clean checkout of commit `3d53bc8` into an empty build folder reproduced its layout, netlist and views byte for byte in 37 minutes (`lane-rtl-15-rebuild`). The top's latest signed-off run is `top-rtl-11` (`make top` from synthesis, RTL and scripts of commit `e0632ea`): a full `signoff run signoff/dmp_top.toml` in both modes gave SIGNOFF FAIL, with setup and the output budgets met at every corner, and hold at the equalizer inputs (-31.1 ps at FF), six ring-clock pins over the clock slew limit and the IR drop open in `signoff/pending`. The figures below come from the runs named in the last column (`runs/runs.csv`, `runs/*.rst`).
+
+Since `top-rtl-11` the scripts have changed, and the top's run on them, `top-rtl-12` (`make top` from the grid, commit `f2eb415`, 8 threads), was still in detailed routing when this README was written. The changes:
+
+- Sign-off's IR analysis now feeds the top from the bump array of the specification (50-um pitch per rail, points under each 16-um pad, written by `scripts/bump_sources.tcl`). Before, it fed the whole length of every M9 strap, and `top-rtl-11`'s grid, fed from one point a bump, dropped 10.2% and 10.8%.
+- The grid has M9 at a 5-um pitch, 2-um M8 and M9 lines, and M6 and M7 straps that take each lane pin's current at its middle. On `top-rtl-11`'s database, redrawn with this grid, sign-off's IR check gave 1.71% on VDD and 1.87% on VSS (a probe, limit 2%). An M8 pitch of 10 um (`top-rtl-12a`) sent long spine nets onto M2 and M3 in global routing (-379 ps of setup) and was stopped.
+- The ring clock's leaf buffers move to the middle of their registers (they stood up to 42 um away).
+- The global route's endpoint hold buffers read their margins in ps; before, a unit error made the margins zero.
+- An ECO stage that puts delay cells at the register inputs still under the hold margin, and routes only their nets, is written (`e257cfd`) but not enabled at the top: its detailed routing visits every tile, about 55 minutes on 6 threads in a test.
+- The scan shift simulation runs in Verilator: 2 min 19 s at the top, PASS on `top-rtl-11`.
+
+`top-rtl-12`'s global route (router's estimates) had -64.9 ps of setup at SS and -9.0 ps of hold at FF, against +3.0 and -23.3 ps in `top-rtl-11`; detailed routing usually gains setup over those estimates, but this has not been seen yet. The RTL was frozen at commit `6ba873d`; one change after freeze, with its reason in the specification's RTL freeze section, copies the staging read pointers (`01eb636`, `e0632ea`) and touches only the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -24,18 +35,19 @@ The design is not signed off: the lane is, the top is not. `signoff run signoff/
 | hold buffers | under 10% of cell area | 9.7% over both levels (top 11.1%, each lane 9.1%) | own check on `top-rtl-11` |
 | clock insertion and skew | 595 ps and 100 ps over both levels | 492.0 ps and 78.3 ps at SS by flat timing | own check on `top-rtl-11` |
 | tap arrival spread | 20 ps at SS and FF | 3.4 ps at SS, 3.3 ps at FF (extracted) | own check on `top-rtl-11` |
-| static IR drop | 1% lane, 2% top | lane 0.66%; top 3.18% on VDD and 3.51% on VSS (grid unchanged since `top-rtl-10`) | `signoff` on `lane-rtl-15` and `top-rtl-11` |
+| static IR drop | 1% lane, 2% top, top fed from bumps on a 50-um pitch | lane 0.66%; top 3.18% and 3.51% fed over whole M9 straps (`top-rtl-11`, as signed off); with the bump feed, 10.18% and 10.80% for that grid and 1.71% and 1.87% for the current one (probes on its database) | `signoff` on `lane-rtl-15` and `top-rtl-11`; `signoff run --only ir` probes |
 | DRC, LVS | `signoff` PASS | lane PASS; top DRC passed on the deck's 314 sampled windows, LVS: no open or short (traced to the lanes' pins; the group failed only on its stale pending row) | same |
 | mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20; top passed its bars; lines and branches 100% and 100% in the lane, coverage passed at the top | `signoff` on `lane-rtl-15` and `top-rtl-11` |
 
-Closed: the lane to GDS at the frozen outline, SIGNOFF PASS, and its rebuild from a clean checkout; the top to GDS with zero routing violations, full `signoff` runs at both levels in both modes, flat timing over both levels at SS and FF in both modes, the top's target checks (all pass on `top-rtl-11`), and the scan shift through the top's three chains on `top-rtl-9` (no wrong bit, `make scan-shift-top`; not run on `top-rtl-10` or `top-rtl-11`); coverage in CI; RTL freeze (`doc/specification.rst`, section RTL freeze); the top's setup and output budgets; the LVS open and the slew pins of `top-rtl-10`. Open, each in `signoff/pending` or below:
+Closed: the lane to GDS at the frozen outline, SIGNOFF PASS, and its rebuild from a clean checkout; the top to GDS with zero routing violations, full `signoff` runs at both levels in both modes, flat timing over both levels at SS and FF in both modes, the top's target checks (all pass on `top-rtl-11`), and the scan shift through the top's three chains (`top-rtl-11`, Verilator, no wrong bit); coverage in CI; RTL freeze (`doc/specification.rst`, section RTL freeze); the top's setup and output budgets on `top-rtl-11`. Open, each in `signoff/pending` or below:
 
-- the top's hold at the equalizer inputs: between hold at FF and setup at SS their window is about 20 ps at FF, because the clock's 5% derating counts on the whole path to the inputs' reference register and to the capture register with no common part credited; global route's setup repair took hold buffers out there, and `b77290d` puts the endpoint buffers after it (probed at global route: -6.3 ps at FF on the router's estimates, -0.9 ps on placement's; not yet routed). A hold stage on the routed database was probed and dropped, since its detailed route re-routed every net;
-- six ring-clock pins at 74.3 ps of slew at TT (limit 60), on a leaf net that reaches 42 um from its buffer;
-- the top's IR drop (3.18% and 3.51%): sign-off puts each lane pin's current at the pin's middle, and the M8 pair there stands astride the middle, each line 1 um off it, so the current crosses M5, one 8-cut stack and M8 to reach M9;
+- `top-rtl-12` to GDS and its sign-off: the grid, the ring leaves and the corrected hold margins are judged only there;
+- the top's hold at the equalizer inputs (`top-rtl-11`: -31.1 ps at FF): global route's hold repair reads estimated wires, and the routed ones are faster. The worst of them had +124 ps of setup at SS on `top-rtl-11` in the flow's timing, so delay cells fit; the ECO stage for them needs a detailed route that does not visit the whole die, or a cheaper place in the flow;
+- six ring-clock pins at 74.3 ps of slew at TT on `top-rtl-11` (limit 60), addressed by the moved leaf buffers in `top-rtl-12`;
+- the top's IR drop with the bump feed, passed only in a probe on `top-rtl-11`'s redrawn database;
 - `eq_ready`'s output budget passed in `top-rtl-11`, but the register sits between its fan-in at column 1 and the west edge with little slack on either side (read on `top-rtl-10`, `runs/top_clock_tree.rst`);
 - the lanes' pins in the abstract take in the wire that goes on from them, which the lane's GDS does not label as pin: `top-rtl-10`'s LVS open came from a top wire that joined there;
-- `make signoff` from an empty `build/` has been run only as far as the lane (37 minutes); the top takes about 3 hours to GDS (`top-rtl-11`: detailed routing 1 h 51 min), sign-off about 20 minutes and the top's scan shift about 1 h 45 min in Icarus, so the whole target does not fit in one working session yet.
+- `make signoff` from an empty `build/` has been run only as far as the lane (37 minutes). With the scan shift in Verilator the whole target takes about 4 h 40 min: the lane, about 3 hours for the top to GDS, sign-off and the own checks.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
