@@ -32,3 +32,5 @@ top-rtl-11-cts-probes,dmp_top,rtl,5_2_cts (probes on top-rtl-11's scan database;
 top-rtl-12a,dmp_top,rtl (93efe74),6_1_global_route (M8 at 10 um; stopped in detailed routing: setup -379.3 ps at SS on the router's estimates),-379.3,-10391.2,-16.7,0,,,,,top_clock_tree.rst
 top-rtl-12a-gr-probes,dmp_top,rtl,first global route on top-rtl-12a's 5_2_cts (4 threads): setup -92.9 ps with top-rtl-11's grid; -87.1 with M8 at 20 um; -393.3 with M8 at 10 um,-87.1,,,0,,,,,top_clock_tree.rst
 top-rtl-11-eco-hold-test,dmp_top,rtl,6_4_eco with delay cells on top-rtl-11's filled database (4 threads; 34 cells; detailed route stopped at 50% of its first pass with 623 violations after 26 min; again on 6 threads: first pass 55 min and 998 violations then stopped),,,,,,,,,top_clock_tree.rst
+top-rtl-12-grid-drc,dmp_top,rtl,3_pdn of top-rtl-12 streamed and judged by signoff --only drc (probe; no marker outside the stock rules on 314 windows; gds/cells failed on the unplaced cells),,,,,0,,,,top_clock_tree.rst
+top-rtl-12,dmp_top,rtl (f2eb415),6_final (signoff: setup -59.0 ps and hold -15.5 ps and three slew pins fail; ir 1.71/1.87% and clock slew pass; drc see top_clock_tree.rst),-59.0,-210.9,-15.5,0,0,8043,,11.6,top_clock_tree.rst

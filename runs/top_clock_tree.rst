@@ -566,3 +566,59 @@ on 4 threads and had 623 violations when the test was stopped. Run again on 6 th
 ``top-rtl-12`` routed, the first pass took about 55 minutes and left 998 violations, and the test was
 stopped in the second pass. The other nets kept their wires (no pass reported more than about a
 thousand violations), but the stage costs a full pass of the router, so the top does not enable it yet.
+
+The grid of ``f2eb415`` alone was streamed from ``top-rtl-12``'s ``3_pdn.odb`` (lanes, taps and grid,
+before placement) and judged by ``signoff run --only drc`` (a configuration of the probe's own, 6
+jobs): the deck found no marker outside the 19 rules that stock blocks break, on 314 of the die's
+1,568 windows, among them 7,550 ``V6.M7.AUX.2`` markers from the new M6 to M7 via arrays. The check
+failed only on ``gds/cells``, since the unplaced cells of that stage are not in the GDS.
+
+``top-rtl-12``: the bump-fed grid, moved ring leaves, margins in ps
+-------------------------------------------------------------------
+
+``make top`` from the grid, 8 threads, scripts of ``f2eb415`` (RTL as in ``top-rtl-11``). Placement and
+the clock tree were as in ``top-rtl-12a``. Global route on the router's estimates: setup -64.9 ps at
+SS (153 endpoints), hold -9.0 ps at FF; on placement's estimates -27.4 and -9.8 ps. The endpoint hold
+pass found 224 endpoints under 10 ps and added 8 buffers, the others lacking 32 ps of setup. Hold
+buffers: 11.1% of the top's cell area. Detailed routing: 1 h 53 min, 20,381, 3,528, then 132, 1 and 0
+violations. The ECO made 408 swaps (166 for slew); three pins stayed over the slew limit in the flow's
+view (375 ps at ``wire11094/A``). The flow's final report: setup -59.0 ps at SS (8 endpoints), hold
+-15.9 ps at FF (256 endpoints).
+
+The worst setup path is the staging read pointer's copy in ``g_staging[7]`` to ``d1_llr[117]_reg``
+across the spine: its launch clock arrives 66 ps after the capture clock, and two of its nets, after a
+``BUFx16f`` each, have 96 and 67 ps of wire delay (290 ps of slew). Slew repair before the ECO met pins
+of 1,121 ps (``u_lane3/ring_rst_n``) and 689 ps (``u_lane4/gold_state[10]``): long nets to lane pins
+that now run on the lower layers. The H-tree's taps spread over 24.2 ps at SS (``u_lane3`` 222.6 ps,
+``u_lane7`` 246.8 ps), against 3.4 ps in ``top-rtl-11``. Neither has been traced to its cause yet; the
+grid is the change in between, with its M7 straps over the lanes and the M6 straps across their
+middles.
+
+Own checks on ``top-rtl-12``: the scan shift passed (Verilator, 14,347, 14,346 and 1,247 flops, no
+wrong bit). Flat timing over both levels with extracted parasitics (the flow's netlists and SPEF): setup
+-59.0 ps at SS and +84.0 ps at FF in func, +145.0 and +455.6 ps in shift; hold -3.1 ps at SS and -25.6
+ps at FF in both modes; insertion 511.2 ps and skew 96.4 ps at SS. Target checks: SLVT 7.9% of 179,026
+cells, hold buffers 9.7% of the cell area (top 11.1%), lane utilization 53.41%, channels 9.936 to 9.984
+um, insertion and skew pass; tap spread fails (24.2 ps at SS, 21.5 ps at FF, limit 20).
+
+Sign-off, ``signoff run signoff/dmp_top.toml -j 13 --record`` (both modes, all corners):
+
+.. code-block:: text
+
+   FAIL  slack        25 of 30 items passed
+         fail setup/func/SS: -0.059039 ns, g_staging[7].u_staging.read_copy[1]_reg/QN to d1_llr[117]_reg/D; 8 of 21339 endpoints miss
+         fail hold/func/FF: -0.015499 ns, eq_i[63] to u_ingress.capture[63]_reg/D; 247 of 21046 endpoints miss
+         fail hold/func/TT: -0.004746 ns, the same path; 8 endpoints; shift alike
+   FAIL  electrical   slew at SS: 3 pins over; worst wire11094/A 0.373 ns (at most 0.32), place8822/A 0.3464 ns
+   FAIL  ir           only its pending row, which nothing fails under any more: VDD 1.71%, VSS 1.87% (at most 2), fed from the bumps
+   FAIL  clocks       only its pending row: clock-pin slew and port skew pass at every corner
+   PASS  drc          on 314 of the die's 1,568 windows (1,634 s)
+   PASS  lvs, routing, grid, power, equiv, rtl, gatesim, mutants, coverage, bench, levels, goals and the rest
+   SIGNOFF FAIL dmp_top: 25 passed; failed: ir, slack, clocks, electrical
+
+Sign-off's figures: 40,173 cells synthesized, cell area 8,042.9 um2, wire length 486,922 um, power
+301.8 mW. The pending rows of the IR drop and the clock slew were removed after this run.
+
+Next steps: trace the long nets on M2 and M3 and the late ``u_lane7`` tap to the grid (the M7 straps
+over the lanes are the first suspect, since the router's M7 resource fell by 17%); the hold ECO with a
+cheaper detailed route; ``make signoff`` from an empty build.
