@@ -617,7 +617,9 @@ Sign-off, ``signoff run signoff/dmp_top.toml -j 13 --record`` (both modes, all c
    SIGNOFF FAIL dmp_top: 25 passed; failed: ir, slack, clocks, electrical
 
 Sign-off's figures: 40,173 cells synthesized, cell area 8,042.9 um2, wire length 486,922 um, power
-301.8 mW. The pending rows of the IR drop and the clock slew were removed after this run.
+301.8 mW. The pending rows of the IR drop and the clock slew were removed after this run, and rows for
+setup and the slew pins added; ``signoff run --only slack,electrical,clocks`` then gave clocks PASS and
+slack and electrical OPEN, each miss under its row (IR was not run again).
 
 Next steps: trace the long nets on M2 and M3 and the late ``u_lane7`` tap to the grid (the M7 straps
 over the lanes are the first suspect, since the router's M7 resource fell by 17%); the hold ECO with a
