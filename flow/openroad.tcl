@@ -205,3 +205,64 @@ proc check_supplies {report_prefix {grid 1}} {
     }
   }
 }
+
+# a net's routed shapes on one layer in database units, {x0 y0 x1 y1} each: the wire segments and the
+# pads of its vias on that layer
+proc net_layer_shapes {net layer} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {![odb::dbShape_isVia $shape]} {
+        if {[[odb::dbShape_getTechLayer $shape] getName] eq $layer} {
+          lappend shapes [list [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
+            [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]]
+        }
+        continue
+      }
+      set via [odb::dbShape_getTechVia $shape]
+      if {$via eq "NULL"} {
+        set via [odb::dbShape_getVia $shape]
+      }
+      # the via's boxes count from its origin: the shape's corner less the boxes' lowest corner
+      set boxes [$via getBoxes]
+      set dx [expr {[odb::dbShape_xMin $shape] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+      set dy [expr {[odb::dbShape_yMin $shape] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+      foreach box $boxes {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+          lappend shapes [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $item
+  return $shapes
+}
+
+# the side of the die that a pin shape touches, as the inward direction: +x, -x, +y or -y, or "" for a
+# pin off the edge
+proc pin_inward {rect} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign $rect x0 y0 x1 y1
+  if {$x0 == [$die xMin]} {
+    return +x
+  } elseif {$x1 == [$die xMax]} {
+    return -x
+  } elseif {$y0 == [$die yMin]} {
+    return +y
+  } elseif {$y1 == [$die yMax]} {
+    return -y
+  }
+  return ""
+}

@@ -1,8 +1,13 @@
 source flow/openroad.tcl
 
-# the abstract's obstructions are the routed shapes, so the lane's own wire from a pin lies over the pin
-# and blocks the access that the top's router needs. the part of an obstruction that lies on a pin of
-# the same layer is cut away: that metal is the pin's net, and the GDS labels the whole pin shape.
+# the abstract's obstructions are the routed shapes, grown and merged, so the lane's own wire from a pin
+# lies over the pin and blocks the access that the top's router needs. the part of an obstruction that
+# lies on a pin of the same layer is cut away: that metal is the pin's net, and the GDS labels the whole
+# pin shape. the merge also bridges a pin's end to the block's inner obstruction with a strip in line
+# with the pin and at its width, over a track that holds no metal there (the strip at ring_in_data[0]
+# ran 0.5 um from the pin's end to the next shape). the top's router read that strip as another net's
+# metal at the pin's line end (end-of-line keep-out, 300 faults that detailed routing left in
+# top-rtl-14b), so the strip is cut back to the nearest routed, special or macro metal on the track.
 proc rect_minus {rect cut} {
   lassign $rect x0 y0 x1 y1
   lassign $cut a0 b0 a1 b1
@@ -27,7 +32,109 @@ proc rect_minus {rect cut} {
   return $pieces
 }
 
-proc clip_pin_wires {lef} {
+# the empty stretch of track beyond each signal pin's inner end, up to the nearest metal on the pin's
+# layer that crosses the track, as {layer x0 y0 x1 y1 across} in microns; across is the index of the
+# coordinate that the track keeps
+proc pin_end_cuts {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  set layers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend pins [list $layer $rect [pin_inward $rect]]
+        dict set layers $layer {}
+      }
+    }
+  }
+  # metal on the pins' layers: every net's routed shapes, the grid's shapes, the macros' outlines
+  foreach net [$block getNets] {
+    foreach layer [dict keys $layers] {
+      dict lappend layers $layer {*}[net_layer_shapes $net $layer]
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set boxes [$via getBoxes]
+          set dx [expr {[$sbox xMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+          set dy [expr {[$sbox yMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+          foreach box $boxes {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [dict exists $layers [$layer getName]]} {
+              dict lappend layers [$layer getName] [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            }
+          }
+        } elseif {[dict exists $layers [[$sbox getTechLayer] getName]]} {
+          dict lappend layers [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      foreach layer [dict keys $layers] {
+        dict lappend layers $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set cuts {}
+  foreach pin $pins {
+    lassign $pin layer rect inward
+    if {$inward eq ""} {
+      error "pin_end_cuts: a pin shape on $layer at $rect is off the die's edge"
+    }
+    lassign [expr {[string index $inward 1] eq "x" ? {0 1} : {1 0}}] along across
+    set low [lindex $rect $across]
+    set high [lindex $rect [expr {$across + 2}]]
+    if {[string index $inward 0] eq "+"} {
+      set end [lindex $rect [expr {$along + 2}]]
+      set reach [expr {$along == 0 ? [$die xMax] : [$die yMax]}]
+      foreach shape [dict get $layers $layer] {
+        if {[lindex $shape $across] < $high && [lindex $shape [expr {$across + 2}]] > $low \
+            && [lindex $shape [expr {$along + 2}]] > $end} {
+          set reach [expr {min($reach, max([lindex $shape $along], $end))}]
+        }
+      }
+      set span [list $end $reach]
+    } else {
+      set end [lindex $rect $along]
+      set reach [expr {$along == 0 ? [$die xMin] : [$die yMin]}]
+      foreach shape [dict get $layers $layer] {
+        if {[lindex $shape $across] < $high && [lindex $shape [expr {$across + 2}]] > $low \
+            && [lindex $shape $along] < $end} {
+          set reach [expr {max($reach, min([lindex $shape [expr {$along + 2}]], $end))}]
+        }
+      }
+      set span [list $reach $end]
+    }
+    if {[lindex $span 0] < [lindex $span 1]} {
+      set cut [lrepeat 4 0]
+      lset cut $along [lindex $span 0]
+      lset cut [expr {$along + 2}] [lindex $span 1]
+      lset cut $across $low
+      lset cut [expr {$across + 2}] $high
+      lappend cuts [list $layer {*}[lmap value $cut {expr {$value / double($dbu)}}] $across]
+    }
+  }
+  return $cuts
+}
+
+# cuts each obstruction on a signal pin's layer by the pins, and an obstruction in line with a pin and at
+# its width by the empty track beyond the pin's end (pin_end_cuts)
+proc clip_pin_wires {lef cuts} {
   set channel [open $lef]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -67,6 +174,23 @@ proc clip_pin_wires {lef} {
       foreach pin [dict get $pins $layer] {
         set pieces [concat {*}[lmap piece $pieces {rect_minus $piece $pin}]]
       }
+      foreach cut $cuts {
+        lassign $cut cut_layer c0 d0 c1 d1 across
+        if {$cut_layer ne $layer} {
+          continue
+        }
+        set track [expr {$across == 1 ? [list $d0 $d1] : [list $c0 $c1]}]
+        set kept {}
+        foreach piece $pieces {
+          set width [expr {$across == 1 ? [list [lindex $piece 1] [lindex $piece 3]] : [list [lindex $piece 0] [lindex $piece 2]]}]
+          if {[lindex $width 0] == [lindex $track 0] && [lindex $width 1] == [lindex $track 1]} {
+            lappend kept {*}[rect_minus $piece [list $c0 $d0 $c1 $d1]]
+          } else {
+            lappend kept $piece
+          }
+        }
+        set pieces $kept
+      }
       if {$pieces ne [list [list $x0 $y0 $x1 $y1]]} {
         incr clipped
         foreach piece $pieces {
@@ -80,7 +204,7 @@ proc clip_pin_wires {lef} {
   set channel [open $lef w]
   puts -nonewline $channel [join $out "\n"]
   close $channel
-  puts "clip_pin_wires: $clipped obstruction shapes cut back from the pins"
+  puts "clip_pin_wires: $clipped obstruction shapes cut back from the pins and by [llength $cuts] empty tracks beyond them"
 }
 set corner $::env(CORNER)
 read_views $corner
@@ -106,6 +230,7 @@ foreach clock [all_clocks] {
 }
 close $channel
 if {$corner eq "SS"} {
+  set cuts [pin_end_cuts]
   write_abstract_lef $out/views/$design.lef
-  clip_pin_wires $out/views/$design.lef
+  clip_pin_wires $out/views/$design.lef $cuts
 }
