@@ -3,11 +3,12 @@ source flow/corners.tcl
 read_corners
 read_db $out/6_4_eco.odb
 
-# a pin of a block that a level above reads takes in the block's own wire that runs on from it in line
-# and at its width, up to where that wire turns or ends. the top's router reads a pin's inner end as a
-# line end, and the abstract's obstruction that went on from there in line gave end-of-line keep-out
-# faults that detailed routing cannot remove (M4 and M5: 252 in top-rtl-7, 300 in top-rtl-14b). the
-# pin's shape is then the metal that the GDS labels, and no obstruction abuts its end.
+# a pin takes in the block's own wire that runs on from it in line and at its width, up to where that
+# wire turns or ends, at both levels, since each is read as a block by the level above. the top's router
+# reads a lane pin's inner end as a line end, and the abstract's obstruction that went on from there in
+# line gave end-of-line keep-out faults that detailed routing cannot remove (M4 and M5: 252 in
+# top-rtl-7, 300 in top-rtl-14b). the pin's shape is then the metal that the GDS labels, and no
+# obstruction abuts its end.
 proc extend_pins_over_wires {} {
   set block [ord::get_db_block]
   set extended {}
@@ -69,9 +70,7 @@ proc extend_pins_over_wires {} {
   }
   puts "extend_pins_over_wires: [llength $extended] pins take in their wire"
 }
-if {[info exists pins_take_wire] && $pins_take_wire} {
-  extend_pins_over_wires
-}
+extend_pins_over_wires
 
 global_connect
 check_supplies $out/reports/6_final

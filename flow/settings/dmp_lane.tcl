@@ -37,12 +37,10 @@ set pin_groups {
   east side {ring_out_valid ring_out_data* scan_out*}
 }
 set side_pin_band {0.15 0.85}
-# a pin reaches 0.8 um into the block at the floorplan. at 1 um the M5 pins came within 57 nm of the M5
-# straps' ends, under the 72 nm that a wide strap needs.
+# a pin reaches 0.8 um into the block, so that the top's router lands on it clear of the end-of-line
+# keep-out at the lane's own wire, which the abstract keeps as an obstruction from the pin's inner end.
+# at 1 um the M5 pins came within 57 nm of the M5 straps' ends, under the 72 nm that a wide strap needs.
 set pin_length_um 0.8
-# the final stage gives each pin the lane's own wire that runs on from it in line, so that the top reads
-# no obstruction at a pin's inner end (flow/final.tcl)
-set pins_take_wire 1
 
 # power grid
 set pdn_pin_layer M5
