@@ -103,14 +103,14 @@ $(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.stamp
 	$$(call run,$(1),6_4_eco_apply,$(OPENROAD) flow/eco_apply.tcl)
 
 $(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_4_eco.odb $$($(1)_views) FORCE
-	$$(call stamp,$$< $$($(1)_view_files) flow/final.tcl flow/corners.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),views,flow/settings/$(1).tcl)
+	$$(call stamp,$$< $$($(1)_view_files) flow/final.tcl flow/pins.tcl flow/corners.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,threads $(THREADS),views,flow/settings/$(1).tcl)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	$$(call run,$(1),6_final,$(OPENROAD) flow/final.tcl)
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
 
 # views of the routed block for the level above, one corner a session
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/6_final.odb FORCE
-	$$(call stamp,$$< flow/views.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,source 6_final,,flow/settings/$(1).tcl)
+	$$(call stamp,$$< flow/views.tcl flow/pins.tcl $(OPENROAD_COMMON) constraints/$(1).sdc constraints/$(1).func.sdc,source 6_final,,flow/settings/$(1).tcl)
 $(BUILD)/$(1)/views.ok: $(BUILD)/$(1)/views.stamp
 	$$(call run,$(1),views_SS,CORNER=SS VIEW_SOURCE=6_final $(OPENROAD) flow/views.tcl)
 	$$(call run,$(1),views_TT,CORNER=TT VIEW_SOURCE=6_final $(OPENROAD) flow/views.tcl)

@@ -3,73 +3,8 @@ source flow/corners.tcl
 read_corners
 read_db $out/6_4_eco.odb
 
-# a pin takes in the block's own wire that runs on from it in line and at its width, up to where that
-# wire turns or ends, at both levels, since each is read as a block by the level above. the top's router
-# reads a lane pin's inner end as a line end, and the abstract's obstruction that went on from there in
-# line gave end-of-line keep-out faults that detailed routing cannot remove (M4 and M5: 252 in
-# top-rtl-7, 300 in top-rtl-14b). the pin's shape is then the metal that the GDS labels, and no
-# obstruction abuts its end.
-proc extend_pins_over_wires {} {
-  set block [ord::get_db_block]
-  set extended {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      set boxes {}
-      set grew 0
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        set inward [pin_inward $rect]
-        if {$inward eq ""} {
-          error "extend_pins_over_wires: [$bterm getName] has a shape off the die's edge"
-        }
-        # along: the coordinate index that the wire runs in; across: the one that it keeps
-        lassign [expr {[string index $inward 1] eq "x" ? {0 1} : {1 0}}] along across
-        set shapes [net_layer_shapes [$bterm getNet] [$layer getName]]
-        set changed 1
-        while {$changed} {
-          set changed 0
-          foreach shape $shapes {
-            set in_line [expr {[lindex $shape $across] == [lindex $rect $across] \
-              && [lindex $shape [expr {$across + 2}]] == [lindex $rect [expr {$across + 2}]]}]
-            set touches [expr {[lindex $shape $along] <= [lindex $rect [expr {$along + 2}]] \
-              && [lindex $shape [expr {$along + 2}]] >= [lindex $rect $along]}]
-            if {!$in_line || !$touches} {
-              continue
-            }
-            set low [expr {min([lindex $shape $along], [lindex $rect $along])}]
-            set high [expr {max([lindex $shape [expr {$along + 2}]], [lindex $rect [expr {$along + 2}]])}]
-            if {$low < [lindex $rect $along] || $high > [lindex $rect [expr {$along + 2}]]} {
-              lset rect $along $low
-              lset rect [expr {$along + 2}] $high
-              set changed 1
-              set grew 1
-            }
-          }
-        }
-        lappend boxes [list $layer $rect]
-      }
-      if {$grew} {
-        lappend extended [list $bterm $bpin $boxes]
-      }
-    }
-  }
-  foreach item $extended {
-    lassign $item bterm bpin boxes
-    set status [$bpin getPlacementStatus]
-    set pin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      lassign $box layer rect
-      odb::dbBox_create $pin $layer {*}$rect
-    }
-    $pin setPlacementStatus $status
-    odb::dbBPin_destroy $bpin
-  }
-  puts "extend_pins_over_wires: [llength $extended] pins take in their wire"
-}
+# each pin takes in the block's own wire that runs on from it in line (flow/pins.tcl)
+source flow/pins.tcl
 extend_pins_over_wires
 
 global_connect

@@ -1,4 +1,5 @@
 source flow/openroad.tcl
+source flow/pins.tcl
 
 # the abstract's obstructions are the routed shapes, grown and merged, so the lane's own wire from a pin
 # lies over the pin and blocks the access that the top's router needs. the part of an obstruction that
@@ -30,106 +31,6 @@ proc rect_minus {rect cut} {
     lappend pieces [list $left $b1 $right $y1]
   }
   return $pieces
-}
-
-# the empty stretch of track beyond each signal pin's inner end, up to the nearest metal on the pin's
-# layer that crosses the track, as {layer x0 y0 x1 y1 across} in microns; across is the index of the
-# coordinate that the track keeps
-proc pin_end_cuts {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set pins {}
-  set layers {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        lappend pins [list $layer $rect [pin_inward $rect]]
-        dict set layers $layer {}
-      }
-    }
-  }
-  # metal on the pins' layers: every net's routed shapes, the grid's shapes, the macros' outlines
-  foreach net [$block getNets] {
-    foreach layer [dict keys $layers] {
-      dict lappend layers $layer {*}[net_layer_shapes $net $layer]
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
-          }
-          set boxes [$via getBoxes]
-          set dx [expr {[$sbox xMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
-          set dy [expr {[$sbox yMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
-          foreach box $boxes {
-            set layer [$box getTechLayer]
-            if {$layer ne "NULL" && [dict exists $layers [$layer getName]]} {
-              dict lappend layers [$layer getName] [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-            }
-          }
-        } elseif {[dict exists $layers [[$sbox getTechLayer] getName]]} {
-          dict lappend layers [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      foreach layer [dict keys $layers] {
-        dict lappend layers $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set die [$block getDieArea]
-  set cuts {}
-  foreach pin $pins {
-    lassign $pin layer rect inward
-    if {$inward eq ""} {
-      error "pin_end_cuts: a pin shape on $layer at $rect is off the die's edge"
-    }
-    lassign [expr {[string index $inward 1] eq "x" ? {0 1} : {1 0}}] along across
-    set low [lindex $rect $across]
-    set high [lindex $rect [expr {$across + 2}]]
-    if {[string index $inward 0] eq "+"} {
-      set end [lindex $rect [expr {$along + 2}]]
-      set reach [expr {$along == 0 ? [$die xMax] : [$die yMax]}]
-      foreach shape [dict get $layers $layer] {
-        if {[lindex $shape $across] < $high && [lindex $shape [expr {$across + 2}]] > $low \
-            && [lindex $shape [expr {$along + 2}]] > $end} {
-          set reach [expr {min($reach, max([lindex $shape $along], $end))}]
-        }
-      }
-      set span [list $end $reach]
-    } else {
-      set end [lindex $rect $along]
-      set reach [expr {$along == 0 ? [$die xMin] : [$die yMin]}]
-      foreach shape [dict get $layers $layer] {
-        if {[lindex $shape $across] < $high && [lindex $shape [expr {$across + 2}]] > $low \
-            && [lindex $shape $along] < $end} {
-          set reach [expr {max($reach, min([lindex $shape [expr {$along + 2}]], $end))}]
-        }
-      }
-      set span [list $reach $end]
-    }
-    if {[lindex $span 0] < [lindex $span 1]} {
-      set cut [lrepeat 4 0]
-      lset cut $along [lindex $span 0]
-      lset cut [expr {$along + 2}] [lindex $span 1]
-      lset cut $across $low
-      lset cut [expr {$across + 2}] $high
-      lappend cuts [list $layer {*}[lmap value $cut {expr {$value / double($dbu)}}] $across]
-    }
-  }
-  return $cuts
 }
 
 # cuts each obstruction on a signal pin's layer by the pins, and an obstruction in line with a pin and at
