@@ -44,3 +44,4 @@ make-signoff-b3588ff,both,rtl (b3588ff),make signoff in a clean clone from an em
 top-rtl-14,dmp_top,rtl (412da80: staging head register),6_1 stopped in repair: wire 785378 um at placement (506031 in top-rtl-13c) and 883458 um after 50 extra global-route iterations; setup -35.3 ps before repair,-35.3,-4043.3,1.0,0,,,,,top_rtl_14.rst
 top-rtl-14-region-probe,dmp_top,rtl (412da80 with a placement region for each staging),4_1 stopped: RSZ-2008 in timing-driven global placement,,,,,,,,,top_rtl_14.rst
 top-rtl-14b,dmp_top,rtl (3c29414),6_2_route stopped at the landing: 300 violations after 13 iterations (top-rtl-13: 0 after 7); global route by router estimates with 10 extra iterations and 550818 um and 9771 hold buffers (9.1% of the top),9.3,0,4.4,0,300,8043,87.0,12.2,top_rtl_14.rst
+lane-rtl-17,dmp_lane,rtl (1409184),6_final (signoff PASS: 27 passed with lock not applicable in the worktree; pins take in their own in-line wire and the abstract's bridging strips are cut back),14.6,0,5.5,0,0,2084,,6.2,lane_rtl_17.rst

@@ -148,3 +148,36 @@ pins are the suspect: ``top-rtl-7``'s abstract, whose obstructions also began at
 252 M4 end-of-line faults there, and the abstract of ``lane-rtl-16`` has that shape again with longer
 pins. The next run must report the violations by iteration (``detailed_route -drc_report_iter_step``)
 before anything else changes. Pin access found a point on every lane pin (``#macroNoAp = 0``).
+
+The stall's kind and place (probe, next session)
+------------------------------------------------
+
+The run's log already named the kind: from its 4th iteration on, every violation was ``eolKeepOut``
+(432 on M4 and 8 on M5 at the 5th, 292 and 8 at the 12th). A probe read ``top-rtl-14b``'s
+global-route database, removed every signal net without a pin on a lane (1,980 nets kept, 52,955
+removed) and ran ``detailed_route -drc_report_iter_step 1``. Its report after the first iteration held
+587 markers, 524 of them ``Lef58EolKeepOut`` (486 on M4, 14 on M5, 24 on M2). Each M4 and M5 marker
+names a lane instance and a top net, and lies at a lane pin's inner end, 0.8 um inside the lane's
+edge, for example:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+   	srcs: inst:u_lane7 net:net14870
+   	bbox = (113.2720, 97.0080) - (113.2720, 97.0080) on Layer M4
+   violation type: Lef58EolKeepOut
+   	srcs: inst:u_lane7 net:tap_delay_net_u_lane7_0
+   	bbox = (58.1520, 135.8320) - (58.1520, 135.8320) on Layer M5
+
+The abstract of ``lane-rtl-16`` shows the cause at ``ring_in_data[0]``: the pin is ``0 8.832 0.8
+8.856`` on M4, and an obstruction ``0.8 8.832 1.328 8.856`` goes on from its end, in line and at its
+width, to the lane's inner obstruction at x = 1.328. In the routed lane that net's M4 ends at 0.821 um
+(the pad of its via to M3), and the track holds no other metal up to x = 25.677 um. The strip is the
+abstract writer's merge of grown shapes, which bridged the pin's wire to the inner obstruction; the
+top's router reads it as another net's metal at the pin's line end.
+
+Fix (``08488fc``, ``1409184``): the final stage gives each pin the block's own wire that runs on from it
+in line and at its width (``extend_pins_over_wires`` in ``flow/pins.tcl``: all 283 of the lane's signal
+pins; ``ring_in_data[0]`` now ends at 0.821 um, ``clk`` at 6.035 um), so that the GDS labels the pin's
+whole metal. The views stage cuts the bridging strips back to the nearest metal on the pin's track
+(``pin_end_cuts``: 283 tracks), and the rest of the abstract's obstructions stay as written.
