@@ -175,7 +175,7 @@ Because the saturated range is symmetric, negation by descrambling stays within 
 Bank
 ----
 
-The word format is given in the Lane partition section of :doc:`interface`. In L6 the lane holds the first RE of a word and writes the word when the second arrives, or alone when ``re_symbol_end`` arrives with a half word held. Word w goes to SRAM w mod 4 at row w div 4. Write and read pointers are 10 bits. The platform gives ``fakeram_256x128`` as an abstract with a single typical Liberty view and no layout, and timing figures through the SRAMs are therefore estimates.
+The word format is given in the Lane partition section of :doc:`interface`. In L6 the lane holds the first RE of a word and writes the word when the second arrives, or alone when ``re_symbol_end`` arrives with a half word held. Word w goes to SRAM w mod 4 at row w div 4. Write and read pointers are 11 bits, one more than the word address. The platform gives ``fakeram_256x128`` as an abstract with a single typical Liberty view and no layout, and timing figures through the SRAMs are therefore estimates.
 
 Conflicts
 ~~~~~~~~~
@@ -222,7 +222,7 @@ Bank space and eq_ready
    * - total
      - 22
 
-The 32-word threshold leaves 10 words spare. ``eq_ready`` is the AND of all eight ``bank_ready`` (registered at the top), room in both symbol-record FIFOs, the end of the post-reset loads and room in the ingress skid. The record FIFOs need room for 8 more symbols. That is one for each beat in the ingress register, the skid and T1, and for the three beats taken while ``eq_ready`` falls, rounded up. This leaves 24 records for the symbols between the tagger and the drain, about twice the twelve that a stream of two-beat symbols keeps in flight at 22 cycles of latency.
+The 32-word threshold leaves 10 words spare. ``eq_ready`` is the AND of all eight ``bank_ready`` (registered at the top), room in both symbol-record FIFOs, the end of the post-reset loads and room in the ingress skid. The record FIFOs need room for 8 more symbols. That is one for each beat in the ingress register, the skid and T1, and for the three beats taken while ``eq_ready`` falls, rounded up. Each FIFO has 32 entries. ``eq_ready`` falls once either holds 23 records (``RECORD_LIMIT`` of 22 in ``dmp_top``), which keeps those 8 entries free with one to spare and leaves 22 records for the symbols between the tagger and the drain, about twice the twelve that a stream of two-beat symbols keeps in flight at 22 cycles of latency.
 
 Drain
 -----
@@ -307,9 +307,9 @@ Pipeline and latency
      - top, east end
      - packing, output register
 
-A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. The testbench measures 18 cycles on the RTL of ``top-rtl-13c`` (``latency_cycles`` of ``+test=latency``), three more than this table gives. Against the limit of 22 cycles, up to seven cycles remain for spine stations and the write queue together. None is planned, because the port budgets below carry each spine wire in one cycle. The first global route decides whether a station is needed, and the credit loop allows at most one on the word and credit paths.
+A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. The testbench measures 18 cycles on the RTL of ``top-rtl-13c`` (``latency_cycles`` of ``+test=latency``), three more than this table gives. Against the limit of 22 cycles, the measured 18 leave four cycles for spine stations and the write queue together. The RTL has none, because the port budgets below carry each spine wire in one cycle, and the credit loop allows at most one on the word and credit paths.
 
-The 15 cycles hold for every symbol with ``cw_ready`` high and no bank conflict, with two exceptions. An apply copy takes one cycle of T1 at a symbol boundary, which adds one cycle to the symbols behind it. A codeword's first symbol of three beats or fewer that reaches T1 while its context's loads are outstanding waits for them, up to eight cycles per masked context and 64 in all, and that wait adds to its latency.
+The table's cycle count holds for every symbol with ``cw_ready`` high and no bank conflict, with two exceptions. An apply copy takes one cycle of T1 at a symbol boundary, which adds one cycle to the symbols behind it. A codeword's first symbol of three beats or fewer that reaches T1 while its context's loads are outstanding waits for them, up to eight cycles per masked context and 64 in all, and that wait adds to its latency.
 
 Control ring
 ------------
@@ -585,7 +585,7 @@ The wire delay is estimated from the platform's layer resistance and capacitance
      - outside
      - inside
      - outside made up of
-   * - inputs (``re_``, ``gold_``, ``word_credit``, resets)
+   * - inputs (``re_``, ``gold_``, ``word_credit``, ``rst_n``)
      - 550 ps
      - 263.8 ps
      - 90 ps clock-to-output, 376 ps of wire, about 23 ps of late derate, and about 60 ps for detours and buffer sizing
@@ -625,7 +625,7 @@ Cells use the platform's rails on M1 and M2. Each lane has VDD and VSS straps on
      - 3%
      - 18.9 mV
 
-Each SRAM is taken as 4 mW (estimate), 16 mW per lane and 128 mW for the block. The power over the workload run and the measured IR drop are given in the Power section of :doc:`integration`. The top is fed by a bump array on a 50-um pitch for each rail, the VSS array offset from the VDD array by half a pitch in both directions, 60 VDD and 54 VSS bumps over the die. Each bump lands on a 16-um pad, which joins every M9 strap of its net under it. The sign-off analysis takes five points along each such strap under each pad. ``scripts/bump_sources.tcl`` writes them from the routed database into the sign-off configuration. Until run ``top-rtl-11`` the analysis fed the whole length of every M9 strap, which hid most of the mesh's drop. That run's grid, fed at one point for each bump, dropped 10.2% on VDD and 10.8% on VSS.
+Each SRAM is taken as 4 mW (estimate), 16 mW per lane and 128 mW for the block. The power over the workload run and the measured IR drop are given in the Power section of :doc:`integration`. The top is fed by a bump array on a 50-um pitch for each rail, the VSS array offset from the VDD array by half a pitch in both directions, 60 VDD and 54 VSS bumps over the die. Each bump lands on a 16-um pad, which joins every M9 strap of its net under it. The sign-off analysis takes five points along each such strap under each pad. ``scripts/bump_sources.tcl`` writes them from the top's power-grid database into the sign-off configuration. Until run ``top-rtl-11`` the analysis fed the whole length of every M9 strap, which hid most of the mesh's drop. That run's grid, fed at one point for each bump, dropped 10.2% on VDD and 10.8% on VSS.
 
 Test
 ----
