@@ -168,9 +168,3 @@ set eco_port_skew_ps 36
 # cell a path
 set eco_hold_swap_margin_ps 2
 set eco_hold_swap_rounds 4
-# register inputs still under this hold margin get delay cells on the routed database, one more a round.
-# the swaps cannot slow a path whose cells are all of the slowest flavour (top-rtl-15: 1 scan input at
-# -1.1 ps at FF)
-set eco_hold_margin_ps 2
-set eco_hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set eco_hold_rounds 2
