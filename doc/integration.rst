@@ -61,7 +61,7 @@ The port budgets count from the mean clock arrival at the block's own registers,
      - 249.4 to 298.1 ps
      - 221.8 ps
 
-The figures are from ``scripts/port_slack.tcl`` on sign-off's netlists and parasitics of both levels, with the lanes linked as netlists. The SRAMs' clock pins are left out. The top's means equal sign-off's own figures for ``top-rtl-13c``. The latest ``clk`` arrival at any register is 530.6 ps at SS, within the specification's 595 ps, and the spread over both levels is 102.9 ps, over its 100 ps (flat timing, ``top-rtl-13c``). In ``top-rtl-13c`` the top's ``ring_clk`` tree was not balanced to the lanes' trees, which is why its registers are clocked 114 to 175 ps ahead of the lanes' at SS, and the lanes' ``clk`` registers came about 24 ps before the top's. The clock tree script at the current commit brings the lanes' ``clk`` registers to the mean of the top's with a delay chain at each tap, and the top's ``ring_clk`` registers to the lanes' with a chain ahead of a tree of their own, so that the two columns of means above come together. No routed database of it has been measured yet. ``ring_clk`` needs no balancing at the chip, because its ports have half the ring period on each side.
+The figures are from ``scripts/port_slack.tcl`` on sign-off's netlists and parasitics of both levels, with the lanes linked as netlists. The SRAMs' clock pins are left out. The top's means equal sign-off's own figures for ``top-rtl-13c``. The latest ``clk`` arrival at any register is 530.6 ps at SS, within the specification's 595 ps, and the spread over both levels is 102.9 ps, over its 100 ps (flat timing, ``top-rtl-13c``). In ``top-rtl-13c`` the top's ``ring_clk`` tree was not balanced to the lanes' trees, which is why its registers are clocked 114 to 175 ps ahead of the lanes' at SS, and the lanes' ``clk`` registers came about 24 ps before the top's. The clock tree script at the current commit brings the lanes' ``clk`` registers to the mean of the top's with a delay chain at each tap, and the top's ``ring_clk`` registers to the lanes' with a chain ahead of a tree of their own, so that the two columns of means above come together. On the routed ``top-rtl-15``, which is not signed off, they did: ``clk`` 493.1 ps over the top's registers and 496.3 ps over the lanes' at SS (mean 495.3 ps over all 28,695), 309.7 and 310.5 ps at FF, and ``ring_clk`` 486.5 and 488.4 ps at SS. Its skew over both levels was 112.8 ps at SS, the top's own spread from the ingress entries to the staging entries (``runs/top_rtl_15.rst``). ``ring_clk`` needs no balancing at the chip, because its ports have half the ring period on each side.
 
 Equalizer port
 --------------
@@ -194,6 +194,8 @@ Views
    * - reports
      - ``reports/``
      - the H-tree's tap arrivals at SS and FF and the flat timing summaries
+
+A signal pin's shape is the block's own metal from the edge inwards, up to where its wire turns or ends, and the GDS labels that whole shape. The pins are therefore of different lengths (0.82 to 6.04 um in the lane, ``lane-rtl-17``), and the pin-order file gives the centre of each. The abstract's obstructions are the routed metal grown and merged. The track beyond a pin's inner end is left open up to the next metal on it, so that a router above does not read a line end against the block's obstruction there.
 
 The kit's extraction rules hold one model, so one SPEF serves the slow and the fast corner. The mode files source the common file from ``constraints/``, and the common file sources the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``.
 

@@ -1,6 +1,9 @@
 Flat timing over both levels (top-rtl-13c)
 ==========================================
 
+The same run on ``top-rtl-15`` and ``lane-rtl-17`` is summarized in ``runs/top_rtl_15.rst``: the port
+paths now meet at FF, and one path inside the top misses hold by 1.1 ps.
+
 ``scripts/flat_timing.tcl`` times the top and its eight lanes flat in ``sta``, one mode and corner a
 session, with the lanes linked as their netlists and the lane's SPEF read into each lane instance.
 ``make flat-timing`` runs func and shift at SS and FF. The figures below come from the top's run

@@ -45,3 +45,6 @@ top-rtl-14,dmp_top,rtl (412da80: staging head register),6_1 stopped in repair: w
 top-rtl-14-region-probe,dmp_top,rtl (412da80 with a placement region for each staging),4_1 stopped: RSZ-2008 in timing-driven global placement,,,,,,,,,top_rtl_14.rst
 top-rtl-14b,dmp_top,rtl (3c29414),6_2_route stopped at the landing: 300 violations after 13 iterations (top-rtl-13: 0 after 7); global route by router estimates with 10 extra iterations and 550818 um and 9771 hold buffers (9.1% of the top),9.3,0,4.4,0,300,8043,87.0,12.2,top_rtl_14.rst
 lane-rtl-17,dmp_lane,rtl (1409184),6_final (signoff PASS: 27 passed with lock not applicable in the worktree; pins take in their own in-line wire and the abstract's bridging strips are cut back),14.6,0,5.5,0,0,2084,,6.2,lane_rtl_17.rst
+top-rtl-14b-drc-probe,dmp_top,rtl (3c29414),probe on top-rtl-14b's 6_1 with only the 1980 nets on lane pins routed: 524 Lef58EolKeepOut of 587 markers after the 1st iteration (486 M4 and 14 M5) at the lane pins' inner ends,,,,,587,,,,top_rtl_14.rst
+top-rtl-15,dmp_top,rtl (1409184),6_final (detailed route 0 violations at the 4th iteration; signoff FAIL only on slack: hold -1.055 ps at FF on one scan input; LVS passed; flat skew 112.8 ps and tap spread 22.3 ps at SS over the targets),4.4,0,-1.1,0,0,8050,,8.5,top_rtl_15.rst
+top-rtl-15-eco-hold-cells,dmp_top,rtl (a5ec6ad),6_4_eco_apply stopped: one HB1 delay cell inserted; the reroute kept 862 M1 and M2 spacing violations after 1.5 iterations (48 min); reverted,,,,,862,,,,top_rtl_15.rst
