@@ -88,8 +88,18 @@ at ``a5ec6ad`` (whose ECO setting does not bear on the final files). The lock wa
    FAIL  routing      6 of 7 items passed
            fail pending/*: nothing fails under the pending row dmp_top:routing: remove the row
    PASS  lvs          7 of 7 items passed
+   PASS  ir           VDD 1.70%, VSS 1.91%, fed from the bumps
+   PASS  mutants      29 of 30 and 20 of 20 caught (the survivor is mutant 1, doc/verification.rst)
+   PASS  drc          3 of 3 items passed, 2877 s, on 314 of the die's 1568 windows
    PASS  size, structure, design, crossings, equiv, placement, bench, coverage, grid, parasitics,
-         electrical, corners, power, macros, rtl, exceptions, constrained, clocks, sdc, ir, gatesim
+         electrical, corners, power, macros, rtl, exceptions, constrained, clocks, sdc, gatesim,
+         levels, goals
+   SIGNOFF FAIL dmp_top (not signed off): 26 passed; failed: routing, slack; not applicable: lock,
+         frozen, antenna, rebuilt, faults, record
+
+Sign-off's figures: 39,669 cells synthesized, cell area 8,050.3 um2, wire length 552,920 um, power
+301.9 mW, 53,966 timed endpoints, 13 exceptions over 33,102 endpoints. The top's rows of
+``runs/signoff.csv`` were left at ``top-rtl-13c``'s, the last top that signed off.
 
 The routing check's one failure is the pending row of ``top-rtl-14b``'s stall, which that worktree still
 held; the head replaces it with the hold row. LVS passed with no join step in the flow.

@@ -8,7 +8,7 @@ The routed top level of `top-rtl-15`: the eight lanes in two rows about the spin
 
 ## Status
 
-The block at this commit is not signed off. Its top level, `top-rtl-15` (built by `make top` with this commit's flow on the lane views of `lane-rtl-17`), routes to zero violations and passes every sign-off check but one: hold misses by 1.055 ps at FF on one scan input inside the top (`signoff run signoff/dmp_top.toml`: SIGNOFF FAIL, slack 28 of 30 items). The lane, `lane-rtl-17`, is signed off (SIGNOFF PASS). The figures below come from those two runs unless the last column names another. `make signoff` from an empty `build/` has not been run on this commit, and release 1.0 is not marked.
+The block at this commit is not signed off. Its top level, `top-rtl-15` (built by `make top` with this commit's flow on the lane views of `lane-rtl-17`), routes to zero violations and passes every other sign-off check, DRC and LVS among them, but misses hold by 1.055 ps at FF on one scan input inside the top (`signoff run signoff/dmp_top.toml`: SIGNOFF FAIL, 26 passed, slack 28 of 30 items; the routing check's one failure was a stale pending row, see `runs/top_rtl_15.rst`). The lane, `lane-rtl-17`, is signed off (SIGNOFF PASS). The figures below come from those two runs unless the last column names another. `make signoff` from an empty `build/` has not been run on this commit, and release 1.0 is not marked.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -24,9 +24,9 @@ The block at this commit is not signed off. Its top level, `top-rtl-15` (built b
 | hold buffers | under 10% of cell area | 8.9% over both levels (top 10.9%, each lane 8.0%) | own check |
 | clock insertion and skew | 595 ps and 100 ps over both levels | 551.8 ps; skew 112.8 ps at SS (72.6 ps at FF), over the target | flat timing and own check on `top-rtl-15` |
 | tap arrival spread | 20 ps at SS and FF | 22.3 ps at SS, over the target; 19.9 ps at FF | own check |
-| static IR drop | 1% lane, 2% top, top fed from bumps on a 50-um pitch | lane 0.61% on VDD, 0.68% on VSS; top IR_TOP | `signoff` |
-| DRC, LVS | `signoff` PASS | lane PASS; top DRC_TOP, LVS PASS without the old join step | `signoff` |
-| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top MUT_TOP | `signoff` |
+| static IR drop | 1% lane, 2% top, top fed from bumps on a 50-um pitch | lane 0.61% on VDD, 0.68% on VSS; top 1.70% on VDD, 1.91% on VSS | `signoff` |
+| DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568, and LVS without the old join step | `signoff` |
+| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | `signoff` on `lane-rtl-17` and `top-rtl-15`; top coverage: `make ci` on `878c56e` (lines 100%, branches 99.7%) |
 
 Closed since the last landing:
 
