@@ -252,6 +252,168 @@ foreach round {1 2 3} {
   }
 }
 
+# clock trim, where the level asks for it: the clk tree's cells on the way to its extreme sinks go one
+# flavour faster or slower, so that the top's own registers lie within eco_trim_skew_ps and the lanes'
+# clk pins within eco_trim_tap_ps of each other at the slow corner (the taps at the fast corner too).
+# each swap keeps the cell's outline and pins, so no wire changes. a candidate stays only where it
+# lowers the excess over those limits and keeps the setup and hold floors; the best one of a round
+# stays. on top-rtl-15 the routed tree put one staging entry's gated branch 19 ps after every other
+# branch (551.8 ps at SS) and the taps of one half of the H-tree 20 ps after the other's.
+if {[info exists eco_trim_skew_ps]} {
+  # the clock cell that drives a pin's net, or NULL at the port
+  proc trim_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
+    }
+    return NULL
+  }
+  proc trim_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+  }
+  # every sink's clock cells, from its leaf up to the root
+  set trim_paths {}
+  set trim_taps {}
+  proc trim_walk {sink iterm} {
+    set cells {}
+    set inst [trim_driver $iterm]
+    while {$inst ne "NULL" && [llength $cells] < 64} {
+      lappend cells $inst
+      set input [trim_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set inst [trim_driver $input]
+    }
+    dict set ::trim_paths $sink $cells
+  }
+  set trim_registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  dict for {pin corners} $trim_registers {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      trim_walk [sta::get_full_name $pin] $iterm
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+      set name "[$inst getName]/clk"
+      lappend trim_taps $name
+      trim_walk $name $iterm
+    }
+  }
+
+  # arrivals at the slow corner of the top's registers and at both corners of the taps, in ps
+  proc trim_measure {} {
+    set registers {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      dict set registers [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+    set taps {}
+    foreach name $::trim_taps {
+      set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+      foreach corner {slow fast} {
+        dict set taps $corner $name [expr {[dict get $found clk $corner] * 1e12}]
+      }
+    }
+    return [list $registers $taps]
+  }
+  proc extremes {times} {
+    set low ""
+    set high ""
+    dict for {name time} $times {
+      if {$low eq "" || $time < [lindex $low 1]} {
+        set low [list $name $time]
+      }
+      if {$high eq "" || $time > [lindex $high 1]} {
+        set high [list $name $time]
+      }
+    }
+    return [list $low $high]
+  }
+  # the excess over the limits, and the spreads that break ties
+  proc trim_score {measured} {
+    lassign $measured registers taps
+    set spreads {}
+    lassign [extremes $registers] low high
+    lappend spreads [expr {[lindex $high 1] - [lindex $low 1]}]
+    foreach corner {slow fast} {
+      lassign [extremes [dict get $taps $corner]] low high
+      lappend spreads [expr {[lindex $high 1] - [lindex $low 1]}]
+    }
+    lassign $spreads skew tap_slow tap_fast
+    set excess [expr {max(0.0, $skew - $::eco_trim_skew_ps) + max(0.0, $tap_slow - $::eco_trim_tap_ps) \
+      + max(0.0, $tap_fast - $::eco_trim_tap_ps)}]
+    return [list $excess [expr {$skew + $tap_slow + $tap_fast}] $skew $tap_slow $tap_fast]
+  }
+  proc score_text {score} {
+    lassign $score excess total skew tap_slow tap_fast
+    return [format "excess %.1f ps: registers %.1f ps, taps %.1f ps at SS and %.1f ps at FF" $excess $skew $tap_slow $tap_fast]
+  }
+
+  # the candidates: the cells on the way to the latest and the earliest register and tap, a late sink's
+  # one flavour faster and an early sink's one flavour slower
+  proc trim_candidates {measured} {
+    lassign $measured registers taps
+    set found {}
+    lassign [extremes $registers] low high
+    lassign [extremes [dict get $taps slow]] tap_low tap_high
+    foreach {end step} [list $high 1 $low -1 $tap_high 1 $tap_low -1] {
+      set sink [lindex $end 0]
+      foreach inst [dict get $::trim_paths $sink] {
+        set master [flavour_twin $inst $step]
+        if {$master ne ""} {
+          dict set found [$inst getName] [list $inst $master]
+        }
+      }
+    }
+    return [dict values $found]
+  }
+
+  set hold_floor [expr {min(0.0, [worst_hold])}]
+  set setup_floor [expr {min([sta::time_sta_ui [expr {$eco_setup_margin_ps * 1e-12}]], \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]])}]
+  set measured [trim_measure]
+  set score [trim_score $measured]
+  lappend log "clock trim: before, [score_text $score]"
+  puts [lindex $log end]
+  for {set round 0} {$round < $eco_trim_rounds && [lindex $score 0] > 0} {incr round} {
+    set best ""
+    foreach candidate [trim_candidates $measured] {
+      lassign $candidate inst master
+      set old [swap $inst $master]
+      if {![setup_broken] && ![hold_broken]} {
+        set trial [trim_measure]
+        set trial_score [trim_score $trial]
+        if {[lindex $trial_score 0] < [lindex $score 0] - 0.05 || \
+            ([lindex $trial_score 0] <= [lindex $score 0] && [lindex $trial_score 1] < [lindex $score 1] - 0.05)} {
+          if {$best eq "" || [lindex $trial_score 0] < [lindex $best 3 0] || \
+              ([lindex $trial_score 0] == [lindex $best 3 0] && [lindex $trial_score 1] < [lindex $best 3 1])} {
+            set best [list $inst $master $old $trial_score $trial]
+          }
+        }
+      }
+      $inst swapMaster $old
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst master old score measured
+    swap $inst $master
+    lappend log [format "clock trim: %s %s to %s, %s" [$inst getName] [$old getName] [$master getName] [score_text $score]]
+    puts [lindex $log end]
+  }
+  lappend log "clock trim: after, [score_text $score]"
+}
+
 # hold by swaps, where the level asks for it: along each path under the margin at the fast corner, one
 # data cell (no register, no block) with a slower twin of its size goes one flavour slower, the one
 # with the shortest delay first, while the worst setup slack at the slow corner stays at the ECO's setup
@@ -271,6 +433,64 @@ if {[info exists eco_hold_swap_margin_ps]} {
     if {!$changed} {
       break
     }
+  }
+}
+
+# hold by the launching register, where the level asks for it: a path still under the hold margin at
+# the fast corner, whose data cells have no slower twin left, gets its launching register one flavour
+# slower, for a longer clock-to-output. the swap also changes that register's own setup and hold times,
+# so it stays only while the worst setup slack at the slow corner keeps its floor and the hold slack at
+# the register's own inputs stays at the margin or where it was. top-rtl-15's one hold miss (-1.1 ps at
+# FF, a scan path whose two hold buffers were already of the slowest flavour) is such a path.
+proc register_hold_slack {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 1e30 : $worst}]
+}
+
+if {[info exists eco_hold_swap_margin_ps] && [info exists eco_hold_register_swaps] && $eco_hold_register_swaps} {
+  set path_ends [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_swap_margin]
+  set launchers {}
+  foreach path_end $path_ends {
+    set start [get_property $path_end startpoint]
+    set db_pin [sta::sta_to_db_pin $start]
+    if {$db_pin eq "NULL" || ![string match *dbITerm* $db_pin]} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set launchers [$inst getName] [list $inst [get_full_name [get_property $path_end endpoint]]]
+  }
+  dict for {name entry} $launchers {
+    lassign $entry inst endpoint
+    set master [slower_master $inst]
+    if {$master eq ""} {
+      lappend log "hold: launching register $name has no slower twin, for $endpoint"
+      continue
+    }
+    set before_own [register_hold_slack $inst]
+    set before_end [get_property [get_pins $endpoint] slack_min]
+    set old [swap $inst $master]
+    set after_own [register_hold_slack $inst]
+    set after_end [get_property [get_pins $endpoint] slack_min]
+    if {[setup_broken] || $after_own < min($before_own, $hold_swap_margin) || $after_end <= $before_end} {
+      $inst swapMaster $old
+      lappend log [format "hold: launching register %s left as %s for %s (its inputs' hold %.1f ps, the endpoint's %.1f ps once swapped)" \
+        $name [$old getName] $endpoint $after_own $after_end]
+      continue
+    }
+    lappend log [format "hold: launching register %s %s to %s for %s, %.1f to %.1f ps (its inputs' hold %.1f to %.1f ps)" \
+      $name [$old getName] [$master getName] $endpoint $before_end $after_end $before_own $after_own]
   }
 }
 

@@ -168,3 +168,13 @@ set eco_port_skew_ps 36
 # cell a path
 set eco_hold_swap_margin_ps 2
 set eco_hold_swap_rounds 4
+# a path still under that margin whose data cells have no slower twin gets its launching register one
+# flavour slower
+set eco_hold_register_swaps 1
+# clock trim: the clk tree's cells on the way to the extreme sinks change flavour until the top's own
+# registers lie within this window and the lanes' clk pins within this spread at SS (and FF), in up to
+# this many rounds of one swap. the targets are 100 ps of skew over both levels and 20 ps of tap spread;
+# the lanes' registers lay inside the top's window on top-rtl-15 (466.6 to 531.2 ps at SS, flat)
+set eco_trim_skew_ps 92
+set eco_trim_tap_ps 16
+set eco_trim_rounds 16
