@@ -32,7 +32,7 @@ Clock insertion
 
 The port budgets count from the mean clock arrival at the block's own registers, not from the ``clk`` pin. The chip's clock tree must therefore reach the ``clk`` pin earlier than the chip's registers on the other side of these ports, by the mean over the top's registers below. Every port register lies within the port-skew limit of that mean, as given in :doc:`port_budgets`.
 
-.. list-table:: Mean clock arrival from the pin, midway between early and late, ``top-rtl-13c`` on ``lane-rtl-15`` with extracted parasitics
+.. list-table:: Mean clock arrival from the pin, midway between early and late, ``top-rtl-16`` on ``lane-rtl-17`` with extracted parasitics
    :header-rows: 1
 
    * - clock
@@ -42,26 +42,26 @@ The port budgets count from the mean clock arrival at the block's own registers,
      - every register of both levels
    * - ``clk``
      - SS
-     - 458.2 ps (9,479 registers)
-     - 419.7 to 434.4 ps (2,402 a lane)
-     - 437.3 ps (28,695 registers)
+     - 458.6 ps (9,479 registers)
+     - 453.6 to 466.2 ps (2,402 a lane)
+     - 460.4 ps (28,695 registers)
    * - ``clk``
      - FF
-     - 286.5 ps
-     - 262.8 to 275.5 ps
-     - 275.0 ps
+     - 289.1 ps
+     - 282.1 to 296.6 ps
+     - 289.4 ps
    * - ``ring_clk``
      - SS
-     - 270.9 ps (593 registers)
-     - 385.0 to 445.5 ps (82 a lane)
-     - 344.6 ps (1,249 registers)
+     - 456.0 ps (593 registers)
+     - 427.7 to 487.9 ps (82 a lane)
+     - 457.8 ps (1,249 registers)
    * - ``ring_clk``
      - FF
-     - 168.1 ps
-     - 249.4 to 298.1 ps
-     - 221.8 ps
+     - 263.5 ps
+     - 257.7 to 310.1 ps
+     - 274.5 ps
 
-The figures are from ``scripts/port_slack.tcl`` on sign-off's netlists and parasitics of both levels, with the lanes linked as netlists. The SRAMs' clock pins are left out. The top's means equal sign-off's own figures for ``top-rtl-13c``. The latest ``clk`` arrival at any register is 530.6 ps at SS, within the specification's 595 ps, and the spread over both levels is 102.9 ps, over its 100 ps (flat timing, ``top-rtl-13c``). In ``top-rtl-13c`` the top's ``ring_clk`` tree was not balanced to the lanes' trees, which is why its registers are clocked 114 to 175 ps ahead of the lanes' at SS, and the lanes' ``clk`` registers came about 24 ps before the top's. The clock tree script at the current commit brings the lanes' ``clk`` registers to the mean of the top's with a delay chain at each tap, and the top's ``ring_clk`` registers to the lanes' with a chain ahead of a tree of their own, so that the two columns of means above come together. On the routed ``top-rtl-15``, which is not signed off, they did: ``clk`` 493.1 ps over the top's registers and 496.3 ps over the lanes' at SS (mean 495.3 ps over all 28,695), 309.7 and 310.5 ps at FF, and ``ring_clk`` 486.5 and 488.4 ps at SS. Its skew over both levels was 112.8 ps at SS, the top's own spread from the ingress entries to the staging entries (``runs/top_rtl_15.rst``). ``ring_clk`` needs no balancing at the chip, because its ports have half the ring period on each side.
+The figures are from ``scripts/port_slack.tcl`` on sign-off's netlists and parasitics of both levels, with the lanes linked as netlists. The SRAMs' clock pins are left out. The top's means equal sign-off's own figures for ``top-rtl-16``. For ``clk`` the top's mean and the mean over both levels lie 1.8 ps apart at SS and 0.3 ps at FF, so the reference that integration uses, the mean over every register of both levels, is 460.4 ps at SS and 289.4 ps at FF. The clock tree brings this about with a delay chain at each lane tap, which matches the lanes' registers to the top's, and a trim of the routed tree in the ECO stage (see :doc:`specification`, section Clocks). The latest ``clk`` arrival at any register is 531.2 ps at SS, within the specification's 595 ps, and the spread over both levels is 92.1 ps, within its 100 ps (flat timing on the latest arrivals, ``top-rtl-16``). The taps lie within 13.6 ps of each other at SS and 15.5 ps at FF. ``ring_clk`` is not balanced between the lanes (their means spread over 60 ps at SS), and needs no balancing at the chip, because its ports have half the ring period on each side.
 
 Equalizer port
 --------------
@@ -92,21 +92,21 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 2 um wide in VDD 
    :header-rows: 1
 
    * - rail
-     - top's grid (``top-rtl-13c``)
-     - inside a lane (``lane-rtl-15``)
+     - top's grid (``top-rtl-16``)
+     - inside a lane (``lane-rtl-17``)
      - sum
    * - VDD
-     - 1.71% (10.8 mV, at ``u_lane0``)
-     - 0.57% (3.6 mV)
-     - 2.28%
+     - 1.70% (10.7 mV, at ``u_lane0``)
+     - 0.61% (3.9 mV)
+     - 2.31%
    * - VSS
-     - 1.87% (11.8 mV, at ``u_lane7``)
-     - 0.66% (4.2 mV)
-     - 2.53%
+     - 1.91% (12.0 mV, at ``u_ingress.capture[166]_reg``)
+     - 0.68% (4.3 mV)
+     - 2.59%
 
 The top's analysis feeds each rail at five points along every M9 strap under each pad (1,170 points on VDD and 810 on VSS), which ``scripts/bump_sources.tcl`` writes from the routed database. The lane's analysis feeds it at its 21 M5 pin straps of each rail. Both take each SRAM as 4 mW (estimate), 128 mW for the block.
 
-Over the sustained workload run, sign-off puts the block at 301.7 mW (``top-rtl-13c``), of which each lane takes 35.3 mW (``lane-rtl-15``) and the top's own cells 19.2 mW. The SRAMs' typical-only model gives 29.9 mW for the four SRAMs of a lane, about 7.5 mW each, against the 4 mW of the IR analysis, so the power and the IR drop are estimates.
+Over the sustained workload run, sign-off puts the block at 301.9 mW (``top-rtl-16``), of which each lane takes 35.2 mW (``lane-rtl-17``) and the top's own cells 20.3 mW. The SRAMs' typical-only model gives 29.9 mW for the four SRAMs of a lane, about 7.5 mW each, against the 4 mW of the IR analysis, so the power and the IR drop are estimates.
 
 Scan
 ----
@@ -129,7 +129,7 @@ Scan
 
 In mode ``func`` the chip ties ``scan_en`` and ``scan_mode`` low. For shift it holds ``scan_mode`` high, raises ``scan_en`` and runs both clocks at 100 MHz. Each chain passes through lanes 0 to 7 and then the top's own flops. Because the ASAP7 scan flop has only an inverted output, a chain delivers the complement of its input when its flop count is odd.
 
-.. list-table:: Chain lengths, from scan insertion (``lane-rtl-15``, and ``top-rtl-13c`` with the scan stage of ``top-rtl-12``)
+.. list-table:: Chain lengths, from scan insertion (``lane-rtl-17`` and ``top-rtl-16``)
    :header-rows: 1
 
    * - chain
@@ -157,7 +157,7 @@ In mode ``func`` the chip ties ``scan_en`` and ``scan_mode`` low. For shift it h
      - 1,247
      - the complement of ``scan_in``
 
-The four stages of the two reset synchronizers are the top's only registers off the chains. A shift simulation of the routed netlists of ``top-rtl-13c`` and ``lane-rtl-15`` (``scripts/scan_shift.sh``, Verilator) passed 512 bits through each chain with no wrong bit.
+The four stages of the two reset synchronizers are the top's only registers off the chains. A shift simulation of the routed netlists of ``top-rtl-16`` and ``lane-rtl-17`` (``scripts/scan_shift.sh``, Verilator) passed 512 bits through each chain with no wrong bit.
 
 Views
 -----

@@ -3,7 +3,7 @@ Port budgets
 
 Every port of ``dmp_top`` and of the lane partition ``dmp_lane``, other than the clocks and the test controls, leaves a register or is captured by one, except ``cw_ready`` (see the Output section of :doc:`specification`). Each budget splits the clock period between the logic and wire outside the port and the block inside it. It counts from the mean clock arrival at the registers of the level that owns the port, so that insertion delay is spent by neither side. The constraints (``constraints/dmp_top.sdc`` and ``constraints/dmp_lane.sdc``) hold the budgets as input and output delays referenced to the register nearest that mean at every corner. Outside, every port has a minimum delay of zero. The mean arrivals are given in the Clock insertion section of :doc:`integration`.
 
-The figures below are measured on the signed-off runs ``top-rtl-13c`` and ``lane-rtl-15`` by ``scripts/port_slack.tcl``, which reads sign-off's netlists and parasitics of both levels and reports the worst slack of each port group. Setup is taken at SS and hold at SS and FF, in mode ``func`` unless a table says otherwise.
+The figures below are measured on ``top-rtl-16`` and ``lane-rtl-17`` by ``scripts/port_slack.tcl``, which reads sign-off's netlists and parasitics of both levels and reports the worst slack of each port group. Setup is taken at SS and hold at SS and FF, in mode ``func`` unless a table says otherwise.
 
 Lane ports
 ----------
@@ -94,9 +94,9 @@ The lane's budgets give the top's logic and spine wire the larger part of the pe
 
 ``scan_en`` is held low in ``func``. In mode ``shift`` every lane port has 5 ns on each side, ``scan_en`` included.
 
-The inside slack is the lane's own timing, with the lane's constraints, netlist and parasitics of ``lane-rtl-15``. The outside slack is taken from the flat timing of ``top-rtl-13c`` with all eight lanes linked as netlists, against the same budget and the mean arrival at the registers of the lane that owns the pin. For an input it is that mean plus the outside budget, less the latest arrival at the lane's first cell, and for hold the earliest arrival less the mean. For an output it is the required time at the lane's last cell less the mean plus the inside budget, and for hold the mean less the earliest time at which that cell's output may change. The lane's own wire between its pin and that cell is thus counted on both sides. The worst lane pin over all eight lanes is named. The three ``scan_in`` pins of ``u_lane0`` and, in ``shift``, the lanes' ``scan_en`` pins are wired to the top's own ports and are timed with them below.
+The inside slack is the lane's own timing, with the lane's constraints, netlist and parasitics of ``lane-rtl-17``. The outside slack is taken from the flat timing of ``top-rtl-16`` with all eight lanes linked as netlists, against the same budget and the mean arrival at the registers of the lane that owns the pin. For an input it is that mean plus the outside budget, less the latest arrival at the lane's first cell, and for hold the earliest arrival less the mean. For an output it is the required time at the lane's last cell less the mean plus the inside budget, and for hold the mean less the earliest time at which that cell's output may change. The lane's own wire between its pin and that cell is thus counted on both sides. The worst lane pin over all eight lanes is named. The three ``scan_in`` pins of ``u_lane0`` and, in ``shift``, the lanes' ``scan_en`` pins are wired to the top's own ports and are timed with them below.
 
-.. list-table:: Lane port slack in ps, mode ``func``: inside on ``lane-rtl-15``, outside on ``top-rtl-13c`` with ``lane-rtl-15``
+.. list-table:: Lane port slack in ps, mode ``func``: inside on ``lane-rtl-17``, outside on ``top-rtl-16`` with ``lane-rtl-17``
    :header-rows: 1
 
    * - group
@@ -108,94 +108,94 @@ The inside slack is the lane's own timing, with the lane's constraints, netlist 
      - outside hold FF
      - worst outside pin (setup, hold FF)
    * - ``re_``
-     - 21.0
+     - 27.0
      - 60.3
-     - 16.3
-     - 41.5
-     - 67.6
-     - 34.6
-     - ``u_lane4/re_qm[0]``, ``u_lane0/re_sinr[6]``
+     - 16.2
+     - 1.3
+     - 32.2
+     - 15.4
+     - ``u_lane0/re_symbol_end``, ``u_lane1/re_i[0]``
    * - ``gold_``
-     - 11.9
-     - 62.4
-     - 17.1
-     - 55.5
-     - 90.7
-     - 49.6
-     - ``u_lane4/gold_state[50]``, ``u_lane1/gold_state[45]``
+     - 14.6
+     - 63.2
+     - 16.2
+     - 35.1
+     - 37.0
+     - 17.7
+     - ``u_lane4/gold_state[32]``, ``u_lane1/gold_valid``
    * - ``word_credit``
-     - 33.0
-     - 83.0
-     - 25.1
-     - 289.0
-     - 80.4
-     - 40.5
-     - ``u_lane7``, ``u_lane6``
+     - 60.8
+     - 63.2
+     - 16.0
+     - 364.3
+     - 59.8
+     - 27.5
+     - ``u_lane6``, ``u_lane2``
    * - ``word_``
-     - 89.3
-     - 92.3
-     - 43.6
-     - 86.7
-     - -60.7
-     - -37.2
-     - ``u_lane7/word_valid``, ``u_lane2/word_data[121]``
+     - 72.1
+     - 94.4
+     - 44.0
+     - 85.3
+     - -45.1
+     - -32.3
+     - ``u_lane3/word_valid``, ``u_lane1/word_data[114]``
    * - ``bank_ready``
-     - 112.0
-     - 148.8
-     - 75.4
-     - 329.2
-     - -67.2
-     - -41.2
-     - ``u_lane7``, ``u_lane1``
+     - 134.3
+     - 129.6
+     - 64.3
+     - 332.4
+     - -24.6
+     - -25.1
+     - ``u_lane3``, ``u_lane6``
    * - ``rst_n``
-     - 25.5
-     - 67.5
-     - 21.1
-     - 144.0
-     - 128.4
-     - 69.5
-     - ``u_lane3``, ``u_lane2``
+     - 42.6
+     - 59.9
+     - 18.8
+     - 186.1
+     - 120.1
+     - 62.8
+     - ``u_lane3``, ``u_lane6``
    * - ring in
-     - 4,805.1
-     - 20.5
-     - 6.5
-     - 4,522.1
-     - 34.9
-     - -0.2
-     - ``u_lane0/ring_in_data[6]``, ``u_lane3/ring_in_data[7]``
+     - 4,803.4
+     - 19.2
+     - 5.5
+     - 4,634.3
+     - 29.0
+     - -9.3
+     - ``u_lane4/ring_rst_n``, ``u_lane3/ring_in_data[2]``
    * - ring out
-     - 4,788.5
-     - 106.6
-     - 51.5
-     - 4,513.1
-     - -3.4
-     - -20.9
-     - ``u_lane7/ring_out_valid``, ``u_lane2/ring_out_data[4]``
+     - 4,799.9
+     - 108.2
+     - 52.1
+     - 4,559.3
+     - -14.5
+     - -34.0
+     - ``u_lane7/ring_out_data[12]``, ``u_lane2/ring_out_data[1]``
    * - scan in
-     - 186.9
-     - 23.3
-     - 6.7
-     - 141.9
-     - 52.9
-     - 9.5
+     - 216.9
+     - 29.2
+     - 5.9
+     - 104.2
+     - 24.7
+     - -8.0
      - ``u_lane4/scan_in[0]``, ``u_lane3/scan_in[2]``
    * - scan out
-     - 197.9
-     - 125.2
-     - 60.9
-     - 166.0
-     - -25.2
-     - -12.8
-     - ``u_lane3/scan_out[0]``, ``u_lane2/scan_out[2]``
+     - 168.4
+     - 112.9
+     - 55.0
+     - 113.6
+     - -6.6
+     - -16.7
+     - ``u_lane7/scan_out[1]``, ``u_lane2/scan_out[2]``
 
-Setup holds on both sides of every group. The tightest are the lane's inputs inside the lane (``gold_`` 11.9 ps and ``re_`` 21.0 ps at SS), because the input path passes a chain of hold buffers that the lane puts behind its pins for the zero minimum delay outside. Outside, the ``re_`` bus to ``u_lane4``, the lane farthest from the tagger along the spine, keeps 41.5 ps.
+Setup holds on both sides of every group. The tightest inside are the lane's inputs (``gold_`` 14.6 ps and ``re_`` 27.0 ps at SS), because the input path passes a chain of hold buffers that the lane puts behind its pins for the zero minimum delay outside. Outside, the ``re_`` bus now keeps only 1.3 ps, at ``u_lane0/re_symbol_end`` (41.5 ps on ``top-rtl-13c``). That pin takes the end-of-symbol marker, which a single register of the top (``count_push_reg``) drives to every lane through a buffer tree. The path through the pin is met in the flat timing, because the lane's inside margin takes up the rest.
 
-Hold is short of the budget outside at the lane's outputs (``word_``, ``bank_ready``, ring out and scan out) and at one ring input. The budget takes the register that captures a lane output to be clocked at the lane's own mean arrival. The staging and the top's scan segments are clocked later than the lanes' registers (the top's mean is 24 to 39 ps later at SS), and the lanes' ``ring_clk`` means lie 60 ps apart at SS, so the captures come late against the budget. The inside margin of the same paths covers the shortfall. In mode ``func`` the flat timing of ``top-rtl-13c`` meets hold on every path between registers at SS and FF, and its 197 hold violations at FF all start or end at the top's ports. In mode ``shift`` the inside and outside hold figures are the same as in ``func``, and setup keeps more than 3.9 ns on each side.
+Hold is short of the budget outside at the lane's outputs (``word_``, ``bank_ready``, ring out and scan out) at both corners, and at FF also at two ``ring_clk`` inputs of ``u_lane3``, ``ring_in_data[2]`` (-9.3 ps) and ``scan_in[2]`` (-8.0 ps). Scan in is a new shortfall, since it kept 9.5 ps at FF on ``top-rtl-13c``, and ring in fell short there by only 0.2 ps. The budget takes the register that captures a lane output to be clocked at the lane's own mean arrival, and an input to be launched at it. The lanes' ``clk`` means now lie within 8 ps of the top's (453.6 to 466.2 ps against 458.6 ps at SS), but the staging entries that capture ``word_`` are the top's latest registers. In the flat timing's measure of the latest arrival they reach 531.2 ps at SS, against a mean of 493.9 ps over both levels. The lanes' ``ring_clk`` means lie 60.2 ps apart at SS (427.7 to 487.9 ps) and 52.4 ps at FF. The ring hops from ``u_lane2`` to ``u_lane3`` and from ``u_lane6`` to ``u_lane7`` run from the two earliest lanes to the two latest (431.9 to 487.3 ps and 427.7 to 487.9 ps at SS), so the outputs of ``u_lane2`` and ``u_lane6`` are captured late and the inputs of ``u_lane3`` and ``u_lane7`` arrive early against the budget. The inside margin of the same paths covers the shortfall. In mode ``func`` the flat timing of ``top-rtl-16`` meets setup and hold on every path at SS and FF, the top's ports included (setup +1.6 ps at SS, hold +7.6 ps at SS and +1.1 ps at FF). In mode ``shift`` the inside and outside hold figures are the same as in ``func``, and setup keeps more than 3.9 ns on each side.
 
 Top ports
 ---------
 
-The top's budgets are the specification's: 530 ps outside on the equalizer port in both directions, 45% of the period (366.2 ps) on the codeword port and 50% of the ring period (5 ns) on the ring ports. They count from the mean arrival at the top's own registers, 458.2 ps at SS and 286.5 ps at FF for ``clk`` and 270.9 ps and 168.1 ps for ``ring_clk`` (``top-rtl-13c``), which leaves out the lanes' registers. Sign-off holds every port register within 40.69 ps of the ``clk`` mean, and the worst is 24.9 ps at SS (``cw_llr[324]``, ``top-rtl-13c``).
+The top's budgets are the specification's: 530 ps outside on the equalizer port in both directions, 45% of the period (366.2 ps) on the codeword port and 50% of the ring period (5 ns) on the ring ports. They count from the mean arrival at the top's own registers, 458.6 ps at SS and 289.1 ps at FF for ``clk`` and 456.0 ps and 263.5 ps for ``ring_clk`` (``top-rtl-16``), which leaves out the lanes' registers. Sign-off's own means are the same. Sign-off holds every port register within 40.69 ps of the ``clk`` mean, and the worst is 27.6 ps at SS (``g_staging[5].u_staging.g_entry[0].entry[111]``, the last register of the chain ahead of ``scan_out[0]``, ``top-rtl-16``).
 
 .. list-table:: Top port groups and their budgets
    :header-rows: 1
@@ -263,9 +263,9 @@ The top's budgets are the specification's: 530 ps outside on the equalizer port 
 
 ``scan_en`` and ``scan_mode`` are held low in ``func``. In mode ``shift`` every port, the resets, ``scan_en`` and ``scan_mode`` included, has 5 ns on each side.
 
-The top is measured twice. As sign-off sees it, the lanes are their Liberty views and the budgets count from the mean over the top's registers. In the flat timing the lanes are netlists, and the same constraints then count from the mean over the registers of both levels (437.3 ps at SS and 275.0 ps at FF), which moves every ``clk`` budget 21 ps earlier at SS and 11.5 ps at FF. The ``ring_clk`` mean moves 74 ps later at SS and 54 ps at FF, because the lanes' ring registers are clocked later than the top's.
+The top is measured twice. As sign-off sees it, the lanes are their Liberty views and the budgets count from the mean over the top's registers. In the flat timing the lanes are netlists, and the same constraints then count from the mean over the registers of both levels (460.4 ps at SS and 289.4 ps at FF), which moves every ``clk`` budget 1.8 ps later at SS and 0.3 ps at FF. On ``top-rtl-13c`` that move was 21 ps earlier at SS, because the lanes' ``clk`` registers were then clocked about 24 ps before the top's. The ``ring_clk`` mean moves 1.8 ps later at SS and 11.0 ps at FF, because at FF the lanes' ring registers are clocked later than the top's (284.4 ps on average against 263.5 ps).
 
-.. list-table:: Top port slack in ps, ``top-rtl-13c`` on ``lane-rtl-15``
+.. list-table:: Top port slack in ps, ``top-rtl-16`` on ``lane-rtl-17``
    :header-rows: 1
 
    * - group
@@ -275,58 +275,58 @@ The top is measured twice. As sign-off sees it, the lanes are their Liberty view
      - setup SS (flat)
      - hold FF (flat)
    * - equalizer in
-     - 19.4
-     - 40.4
+     - 4.0
+     - 30.2
+     - 1.2
+     - 1.6
      - 1.1
-     - 40.1
-     - -9.6
    * - ``eq_ready``
-     - 41.5
-     - 178.7
-     - 122.0
-     - 20.8
-     - 132.7
+     - 36.5
+     - 184.0
+     - 128.2
+     - 38.9
+     - 128.3
    * - ``cw_ready``
+     - 30.9
+     - 35.0
+     - 6.1
      - 28.5
-     - 61.8
-     - 15.2
-     - 49.2
-     - 4.5
+     - 6.0
    * - codeword out
-     - 166.6
-     - 114.5
-     - 60.8
-     - 145.9
-     - 71.5
+     - 174.7
+     - 105.4
+     - 54.3
+     - 177.1
+     - 54.4
    * - ring in
-     - 4,771.7
-     - 23.6
-     - 5.6
-     - 4,648.6
-     - 80.6
+     - 4,644.3
+     - 42.9
+     - 14.2
+     - 4,641.9
+     - 23.0
    * - ring out
-     - 4,782.2
-     - 130.8
-     - 57.9
-     - 4,905.3
-     - -17.1
+     - 4,763.5
+     - 51.6
+     - 22.1
+     - 4,765.9
+     - 13.3
    * - scan (``func``)
-     - 77.4
-     - 87.6
-     - 39.0
-     - 56.8
-     - 24.1
+     - 76.9
+     - 58.7
+     - 25.5
+     - 79.3
+     - 22.3
    * - ``rst_n`` (``func``)
-     - 281.1
+     - 283.9
      - not timed
      - not timed
-     - 301.7
+     - 281.5
      - not timed
    * - ``ring_rst_n`` (``func``)
-     - 486.0
+     - 288.4
      - not timed
      - not timed
-     - 362.9
+     - 286.1
      - not timed
 
-Every top port meets its budget as sign-off sees it. The tightest is hold at FF on the equalizer inputs (1.1 ps, ``eq_q[52]``), whose capture flops stand at the west pins with no logic in front. In mode ``shift`` the other groups keep the figures of ``func``, and the pins that ``func`` does not time add the tightest holds at FF: ``rst_n`` 3.5 ps and ``scan_en`` 11.2 ps as sign-off sees them, -7.1 ps and 0.6 ps flat. Setup keeps more than 3 ns in ``shift``. The flat timing misses hold at FF on the equalizer inputs (-9.6 ps), ``ring_out_data`` (-17.1 ps) and, in ``shift``, ``rst_n`` (-7.1 ps), because its mean moves the budgets as described above.
+Every top port meets its budget as sign-off sees it. The tightest are hold at FF on the equalizer inputs (1.2 ps, ``eq_sinr[36]``), whose capture flops stand at the west pins with no logic in front, and setup at SS on the same inputs (4.0 ps, ``eq_i[26]``), which is also sign-off's worst setup path of the top. On ``top-rtl-13c`` that setup kept 19.4 ps. In mode ``shift`` the other groups keep the figures of ``func``, and the pins that ``func`` does not time now hold with margin at FF: ``rst_n`` 27.7 ps, ``ring_rst_n`` 59.2 ps and ``scan_en`` 78.0 ps as sign-off sees them, and 27.6 ps, 68.0 ps and 86.8 ps flat. Setup keeps more than 2.8 ns in ``shift`` (``scan_en`` 2,896.5 ps flat at SS), except on the reset pins, whose bound to the synchronizer's first stage keeps the slack of ``func``. The flat timing now meets every top port's budget as well. On ``top-rtl-13c`` it missed hold at FF on the equalizer inputs (-9.6 ps), ``ring_out_data`` (-17.1 ps) and, in ``shift``, ``rst_n`` (-7.1 ps), because its mean moved the budgets 21 ps earlier. On ``top-rtl-16`` the same groups keep 1.1 ps, 13.3 ps and 27.6 ps.

@@ -528,7 +528,9 @@ The main clock is distributed by one scripted H-tree on M6 and M7. The root buff
 
 A lane's tap is its ``clk`` pin at the middle of its spine edge, about 358 um of tree from the root. The top's own flops are clocked by local trees from the column nodes, whose insertion is matched to a lane's internal tree. The H-tree script reports the tap arrivals at both corners.
 
-The script (``flow/cts_dmp_top.tcl``) builds the tree from the database: it finds the lanes' ``clk`` pins, takes the column positions from them and the root from the ``clk`` pin, and fixes its buffers on free row sites at the computed points. Each branch point has one BUFx16f; each lane has a BUFx12f tap buffer 2 um inside the spine at its pin, so that every buffer of a level drives the same load. The nets above the taps carry double width and spacing on M6 and M7, and the global router keeps every clock net that drives only buffers on those two layers. Each of the top's main-domain sinks joins the nearest column's local tree, which the tree builder grows from a buffer beside the column node, with a tree of its own behind each clock gate. A chain of BUFx4 delay buffers ahead of each local root brings the column's mean register arrival at the slow corner to within half a buffer of the lanes' registers, whose arrival is the tap's plus the lane's own insertion read from its timing view (206 ps at SS and 129 ps at FF for the frozen lane).
+The script (``flow/cts_dmp_top.tcl``) builds the tree from the database: it finds the lanes' ``clk`` pins, takes the column positions from them and the root from the ``clk`` pin, and fixes its buffers on free row sites at the computed points. Each branch point has one BUFx16f; each lane has a BUFx12f tap buffer 2 um inside the spine at its pin, so that every buffer of a level drives the same load. The nets above the taps carry double width and spacing on M6 and M7, and the global router keeps every clock net that drives only buffers on those two layers. Each of the top's main-domain sinks joins the nearest column's local tree, which the tree builder grows from a buffer beside the column node, with a tree of its own behind each clock gate. A chain of BUFx4 delay buffers ahead of each local root brings the column's mean register arrival at the slow corner to within half a buffer of the lanes' registers, whose arrival is the tap's plus the lane's own insertion read from its timing view (190.6 ps at SS and 112.4 ps at FF, the mean over the 2,402 registers of ``lane-rtl-17``).
+
+The routed tree is trimmed in the ECO stage (``flow/eco.tcl``). Cells on the way to the latest and earliest registers and taps are swapped one threshold flavour faster or slower, while setup and hold keep their floors, until the top's registers lie within 92 ps and the taps within 16 ps of each other at SS. A flavour swap keeps the cell's outline and pins, so no wire changes. On ``top-rtl-16`` seven swaps brought the skew over both levels from 112.8 to 92.1 ps and the tap spread from 22.3 to 13.6 ps at SS (flat timing).
 
 .. list-table:: Clock budget
    :header-rows: 1
@@ -632,7 +634,7 @@ Test
 
 Every flop is on a scan chain except the stages of the reset synchronizers. Each level has three chains, two on ``clk`` and one on ``ring_clk``, and no chain mixes clocks. At the top each chain runs from its ``scan_in`` bit through lanes 0 to 7 in ring order, as the RTL links them, and then through the top's segment to its ``scan_out`` bit. The two ``clk`` chains of each level are balanced. The flow stitches each segment by location, column by column, in the direction that ends it nearest the pin it ends on: the top's segments start at ``u_lane7``'s scan outputs and end at the ``scan_out`` ports on the east edge. Until run ``top-rtl-9`` the top's segments came first and ended at ``u_lane0``'s scan inputs; sign-off's equivalence checks then found those macro inputs rewired against the RTL, so the segments moved behind the lanes. The chain lengths of the signed-off design are given in the Scan section of :doc:`integration`.
 
-Clock gates are ``dmp_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. ``scan_en`` drives the test enable, and the domain's reset is ORed into the functional enable, because a synchronous reset must reach the flops behind a closed gate. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive the resets. The ASAP7 platform's default list of cells not to use contains the scan flops (``SDF*``) and the clock gates (``ICG*``), and the flow lifts that restriction for the cells the design uses.
+Clock gates are ``dmp_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` (the clock trim takes one to its LVT twin in ``top-rtl-16``). ``scan_en`` drives the test enable, and the domain's reset is ORed into the functional enable, because a synchronous reset must reach the flops behind a closed gate. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive the resets. The ASAP7 platform's default list of cells not to use contains the scan flops (``SDF*``) and the clock gates (``ICG*``), and the flow lifts that restriction for the cells the design uses.
 
 Verification
 ------------

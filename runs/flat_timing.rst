@@ -2,7 +2,9 @@ Flat timing over both levels (top-rtl-13c)
 ==========================================
 
 The same run on ``top-rtl-15`` and ``lane-rtl-17`` is summarized in ``runs/top_rtl_15.rst``: the port
-paths now meet at FF, and one path inside the top misses hold by 1.1 ps.
+paths now meet at FF, and one path inside the top misses hold by 1.1 ps. On ``top-rtl-16`` every check
+meets (``runs/top_rtl_16.rst``), and the worst ten paths of each check, mode and corner are kept in
+``runs/flat_timing/top-rtl-16/``.
 
 ``scripts/flat_timing.tcl`` times the top and its eight lanes flat in ``sta``, one mode and corner a
 session, with the lanes linked as their netlists and the lane's SPEF read into each lane instance.

@@ -18,16 +18,16 @@ dmp_lane,wire_length_um,129019
 dmp_top,bench_cycles,8820
 dmp_top,bench_latency_cycles,18
 dmp_top,bench_re_per_cycle,8
-dmp_top,cell_area_um2,8029.69
+dmp_top,cell_area_um2,8050.29
 dmp_top,core_area_um2,147659
 dmp_top,die_area_um2,151077
-dmp_top,excepted_endpoints,33081
+dmp_top,excepted_endpoints,33102
 dmp_top,exceptions,13
-dmp_top,hold_slack_ns,0.001062
+dmp_top,hold_slack_ns,0.001195
 dmp_top,max_delays_ns,16.6276
 dmp_top,period_ns,0.8138
-dmp_top,power_mw,301.662
-dmp_top,setup_slack_ns,0.00624
-dmp_top,synth_cells,40173
-dmp_top,timed_endpoints,53945
-dmp_top,wire_length_um,484631
+dmp_top,power_mw,301.927
+dmp_top,setup_slack_ns,0.003995
+dmp_top,synth_cells,39669
+dmp_top,timed_endpoints,53966
+dmp_top,wire_length_um,552921

@@ -4,44 +4,41 @@
 
 ![routed top level](doc/images/dmp_top_6_final.png)
 
-The routed top level of `top-rtl-15`: the eight lanes in two rows about the spine, the top's cells in grey in the spine and the channels, and the H-tree on M6 and M7 in red from the root at the south edge up the middle channel to the eight lane taps. The M8 and M9 mesh is left out. Made with `scripts/layout_picture.py` as `make pictures PICTURE_STAGE=6_final` does.
+The routed top level of `top-rtl-16`: the eight lanes in two rows about the spine, the top's cells in grey in the spine and the channels, and the H-tree on M6 and M7 in red from the root at the south edge up the middle channel to the eight lane taps. The M8 and M9 mesh is left out. Made with `scripts/layout_picture.py` as `make pictures PICTURE_STAGE=6_final` does.
 
 ## Status
 
-The block at this commit is not signed off. Its top level, `top-rtl-15` (built by `make top` with this commit's flow on the lane views of `lane-rtl-17`), routes to zero violations and passes every other sign-off check, DRC and LVS among them, but misses hold by 1.055 ps at FF on one scan input inside the top (`signoff run signoff/dmp_top.toml`: SIGNOFF FAIL, 26 passed, slack 28 of 30 items; the routing check's one failure was a stale pending row, see `runs/top_rtl_15.rst`). The lane, `lane-rtl-17`, is signed off (SIGNOFF PASS). The figures below come from those two runs unless the last column names another. `make signoff` from an empty `build/` has not been run on this commit, and release 1.0 is not marked.
+Both levels meet every target at this commit's flow. The lane, `lane-rtl-17`, is signed off (`signoff run signoff/dmp_lane.toml`: SIGNOFF PASS). The top, `top-rtl-16` (`top-rtl-15`'s database with the ECO of `fbc9a80`, built by `make dmp_top-final` on the lane views of `lane-rtl-17`), passed 28 checks of its full sign-off run, DRC, LVS, IR, slack and mutants among them. Its one failure was `record`, which compares the run's figures with `runs/signoff.csv`, because that file still held the figures of `top-rtl-13c`. The figures were then written there with `signoff run --record` on the same files (`runs/top_rtl_16.rst`). A `make signoff` from an empty `build/` was started on `fbc9a80` and had not finished when this commit was made, so the verdict SIGNOFF PASS for the top, and release 1.0, still wait on it. The figures below come from `top-rtl-16` and `lane-rtl-17` unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +14.6 ps; top +4.4 ps; flat over both levels +0.7 ps | `signoff` on `lane-rtl-17` and `top-rtl-15`; flat timing on `top-rtl-15` |
-| hold | WNS >= 0 at every corner | lane +5.5 ps; top -1.055 ps at FF in both modes on `u_distribute.symbol_count[13]_reg/SI`, every other endpoint met; flat -1.1 ps at FF on the same path, the port paths met (equalizer inputs +1.35 ps) | same |
+| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +14.6 ps; top +4.0 ps; flat over both levels +1.6 ps | `signoff` on `lane-rtl-17` and `top-rtl-16`; flat timing on `top-rtl-16` |
+| hold | WNS >= 0 at every corner | lane +5.5 ps; top +1.2 ps at FF; flat +1.1 ps at FF (`eq_sinr[36]`) | same |
 | throughput | at least 7.975 REs a cycle (9.8 GRE/s) | 8.000 | bench `+test=workload` |
 | latency, last RE in to last LLR out | at most 22 cycles | 18 | bench `+test=latency` |
-| size | about 175,000 placed cells, 32 SRAMs | 175,761 cells over both levels (fill and taps aside); 32 SRAMs | own check on `top-rtl-15` |
+| size | about 175,000 placed cells, 32 SRAMs | 175,761 cells over both levels (fill and taps aside); 32 SRAMs | own check on `top-rtl-16` |
 | lane utilization | 53% in a 1:1.2 outline | 53.20% in the frozen outline | own check |
 | die areas | lane at most 15,045 um2, top at most 151,077 um2 | lane 111.888 x 134.460 um (15,044 um2); top 481.950 x 313.470 um (151,077 um2) | `signoff` (goals passed) |
 | channels between lanes | at most 10 um | 9.936 to 9.984 um | own check |
 | SLVT share | at most 25% of cells | 8.5% of both levels' cells | own check |
 | hold buffers | under 10% of cell area | 8.9% over both levels (top 10.9%, each lane 8.0%) | own check |
-| clock insertion and skew | 595 ps and 100 ps over both levels | 551.8 ps; skew 112.8 ps at SS (72.6 ps at FF), over the target | flat timing and own check on `top-rtl-15` |
-| tap arrival spread | 20 ps at SS and FF | 22.3 ps at SS, over the target; 19.9 ps at FF | own check |
+| clock insertion and skew | 595 ps and 100 ps over both levels | 531.2 ps; skew 92.1 ps at SS (65.8 ps at FF) | flat timing and own check on `top-rtl-16` |
+| tap arrival spread | 20 ps at SS and FF | 13.6 ps at SS, 15.5 ps at FF | own check |
 | static IR drop | 1% lane, 2% top, top fed from bumps on a 50-um pitch | lane 0.61% on VDD, 0.68% on VSS; top 1.70% on VDD, 1.91% on VSS | `signoff` |
-| DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568, and LVS without the old join step | `signoff` |
-| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | `signoff` on `lane-rtl-17` and `top-rtl-15`; top coverage: `make ci` on `878c56e` (lines 100%, branches 99.7%) |
+| DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | `signoff` |
+| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | `signoff` on `lane-rtl-17` and `top-rtl-16`; top coverage: `make ci` on `878c56e` (lines 100%, branches 99.7%) |
 
 Closed since the last landing:
 
-- `top-rtl-14b`'s detailed routing stalled on end-of-line keep-out faults at the lane pins' inner ends, where the lane abstract bridged each pin to its inner obstruction with a strip over an empty track (`runs/top_rtl_14.rst`). The lane's pins now take in the lane's own wire that runs on from them in line, which the GDS labels whole, and the views stage cuts those strips back (`lane-rtl-17`, `runs/lane_rtl_17.rst`). `top-rtl-15` then routed to zero violations at the 4th iteration;
-- the top's LVS passes without the join step that `flow/lane_pins.tcl` used to make;
-- flat timing's hold misses at FF on the port paths are gone: the equalizer inputs have +1.35 ps and the ring outputs meet (`top-rtl-15`);
-- the locked limits with the die-area goals are in `signoff/`, and the flow's and sign-off's timing agree endpoint by endpoint (`runs/timing_correlation.rst`);
-- the constraints' 13 exceptions are listed with their endpoints (`runs/constraints.rst`); `make views` builds the hand-off views; `doc/port_budgets.rst` and the integration notes give the budgets.
+- the top's hold miss at FF (-1.055 ps on `u_distribute.symbol_count[13]_reg/SI`). Its data cells had no slower twin left, so the ECO now gives such a path a slower launching register, kept only where setup and the register's own hold stay met. That path now has +9.7 ps in the flow's timing;
+- clock skew over both levels (112.8 to 92.1 ps at SS) and the tap spread (22.3 to 13.6 ps at SS, 19.9 to 15.5 ps at FF). One gated staging branch came 13 to 19 ps after every other, and the east half of the H-tree about 20 ps after the west. The ECO now trims the routed clk tree by threshold flavour, with no wire changed: seven swaps, on that branch's clock gate, a column buffer and five tap chain buffers (`runs/top_rtl_16.rst`);
+- the port budgets and the integration notes carry the figures of `top-rtl-16` and `lane-rtl-17`.
 
-Open, each in `signoff/pending` or below:
+Open:
 
-- hold at FF on one scan input of the top, -1.055 ps. Its path runs through two hold buffers of the slowest flavour, so the ECO's swaps cannot slow it. Delay cells in the ECO were tried (`a5ec6ad`): their reroute of the whole die kept 862 M1 and M2 spacing violations and was stopped and reverted (`runs/top_rtl_15.rst`);
-- clock skew over both levels, 112.8 ps at SS, and the tap spread at SS, 22.3 ps. `top-rtl-15`'s placement came out spread along the spine where `top-rtl-14b`'s was clustered, after a change to the lane abstract only, and its branch chains then spanned 418 to 511 ps (`runs/top_rtl_15.rst`);
-- `make signoff` from an empty `build/` on a commit that signs off, and release 1.0;
-- the functional mode's case constants on `scan_en` and `scan_mode` have no proof or assertion behind them (`runs/constraints.rst`).
+- SIGNOFF PASS of the top in one full run, and `make signoff` from an empty `build/`, which is running on `fbc9a80`; then release 1.0;
+- the functional mode's case constants on `scan_en` and `scan_mode` have no proof or assertion behind them (`runs/constraints.rst`);
+- the placement of `top-rtl-15`, on which `top-rtl-16` rests, spread the spine's cells where `top-rtl-14b`'s were clustered, after a change to the lane abstract only. Global placement's last step jumped from 375,116 to 441,618 um of HPWL, and the cause was not found (`runs/top_rtl_15.rst`).
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
