@@ -193,7 +193,7 @@ Views
      - every pin by edge and in order, with its layer and centre
    * - reports
      - ``reports/``
-     - the H-tree's tap arrivals at SS and FF and the flat timing summaries
+     - the H-tree's tap arrivals at SS and FF as the tree stage estimated them and on the routed top (``tap_arrivals.txt``), and the flat timing summaries
 
 A signal pin's shape is the block's own metal from the edge inwards, up to where its wire turns or ends, and the GDS labels that whole shape. The pins are therefore of different lengths (0.82 to 6.04 um in the lane, ``lane-rtl-17``), and the pin-order file gives the centre of each. The abstract's obstructions are the routed metal grown and merged. The track beyond a pin's inner end is left open up to the next metal on it, so that a router above does not read a line end against the block's obstruction there.
 
@@ -203,7 +203,7 @@ What was not checked
 --------------------
 
 - The ASAP7 platform gives ``fakeram_256x128`` as an abstract with a single typical Liberty view and no layout. The GDS therefore refers to the SRAMs as cells without layout, the constraints derate the SRAMs by 10% at every corner, and every timing and power figure through an SRAM is an estimate. The top's Liberty views rest on the lanes' and are estimates too.
-- DRC of the top ran on 314 of the die's 1,568 windows, as sign-off's deck samples them. 187,268 markers of 20 rules that stock blocks also break are not judged.
+- DRC of the top ran on 314 of the die's 1,568 windows, as sign-off's deck samples them. 193,460 markers of 20 rules that stock blocks also break are not judged (``top-rtl-16``).
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins with no device extracted, and at the top it traced the wires to the lanes' pins without looking inside the lanes.
-- Flat timing over both levels misses hold at FF on port budgets alone (``ring_out_data`` by 17.1 ps and the equalizer inputs by 9.6 ps), because its mean clock arrival takes in the lanes' registers (see :doc:`port_budgets`). None of its 197 hold violations in mode ``func`` lies between registers.
+- Flat timing over both levels meets setup and hold in both modes at SS and FF on ``top-rtl-16``, but at the lane pins the lanes' inside margins carry hold shortfalls of the outside budgets (see :doc:`port_budgets`).
 - The IR drop takes each SRAM as 4 mW, less than the 7.5 mW that its model gives over the workload.

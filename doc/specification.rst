@@ -526,7 +526,7 @@ The main clock is distributed by one scripted H-tree on M6 and M7. The root buff
      - the taps of its north and south lanes
      - 20 um each way
 
-A lane's tap is its ``clk`` pin at the middle of its spine edge, about 358 um of tree from the root. The top's own flops are clocked by local trees from the column nodes, whose insertion is matched to a lane's internal tree. The H-tree script reports the tap arrivals at both corners.
+A lane's tap is its ``clk`` pin at the middle of its spine edge, about 358 um of tree from the root. The top's own flops are clocked by local trees from the column nodes, whose insertion is matched to a lane's internal tree. The H-tree script reports the tap arrivals at both corners as estimated at the tree stage, and ``scripts/check_targets.tcl`` reports them on the routed and extracted top (``build/flat_timing/tap_arrivals.txt``).
 
 The script (``flow/cts_dmp_top.tcl``) builds the tree from the database: it finds the lanes' ``clk`` pins, takes the column positions from them and the root from the ``clk`` pin, and fixes its buffers on free row sites at the computed points. Each branch point has one BUFx16f; each lane has a BUFx12f tap buffer 2 um inside the spine at its pin, so that every buffer of a level drives the same load. The nets above the taps carry double width and spacing on M6 and M7, and the global router keeps every clock net that drives only buffers on those two layers. Each of the top's main-domain sinks joins the nearest column's local tree, which the tree builder grows from a buffer beside the column node, with a tree of its own behind each clock gate. A chain of BUFx4 delay buffers ahead of each local root brings the column's mean register arrival at the slow corner to within half a buffer of the lanes' registers, whose arrival is the tap's plus the lane's own insertion read from its timing view (190.6 ps at SS and 112.4 ps at FF, the mean over the 2,402 registers of ``lane-rtl-17``).
 

@@ -173,7 +173,7 @@ Both mutants were applied by hand to copies of the committed RTL, that of ``top-
 
    BENCH FAIL stalls: cycle 24521: 32 one-beat symbols taken behind the stall, expected 31
 
-The top's bench, coverage and mutant checks were then run again on their own (``--only lock,design,bench,coverage,mutants``), with a staging head register (since taken out again) and the per-slot ``d1_llr`` clock gates in the RTL. The draw moved by a few mutants in the changed code, but both survivors were drawn again. 29 of 30 and 20 of 20 were caught, mutant 20 by ``+test=stalls +seed=2`` with the failure above, and mutant 1 survived. The full sign-off of the top has not been repeated.
+The top's bench, coverage and mutant checks were then run again on their own (``--only lock,design,bench,coverage,mutants``), with a staging head register (since taken out again) and the per-slot ``d1_llr`` clock gates in the RTL. The draw moved by a few mutants in the changed code, but both survivors were drawn again. 29 of 30 and 20 of 20 were caught, mutant 20 by ``+test=stalls +seed=2`` with the failure above, and mutant 1 survived. The full sign-offs of ``top-rtl-15`` and ``top-rtl-16`` drew the same mutants and caught 29 of 30 and 20 of 20, with mutant 1 the one survivor.
 
 Survivors in the run of ``lane-rtl-15``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

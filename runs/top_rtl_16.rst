@@ -14,7 +14,11 @@ Cause
 views put one gated branch of the staging, ``g_staging[1].u_staging.g_entry[3]``, 13 to 19 ps after every
 other branch (545.8 to 551.8 ps at SS, the next at 532.7 ps), so it alone made the skew of 112.8 ps. The
 taps of the east half of the H-tree came about 20 ps after those of the west half (lanes 2 to 5 at 487 to
-489 ps and lanes 0, 1, 6 and 7 at 467 to 470 ps for their earliest registers at SS). The one hold miss, on
+489 ps and lanes 0, 1, 6 and 7 at 467 to 470 ps for their earliest registers at SS), where the tree stage had
+estimated a spread of 0.8 ps. In the routed SPEF the net from ``htree_centre`` to the two half buffers has
+4.0 kOhm of path resistance to ``htree_half_1`` against 2.4 kOhm to ``htree_half_0``, while the two half
+nets below are alike (21.0 and 23.9 fF, 1.1 to 1.4 kOhm to their column buffers). The router's detour on
+that one branch is left in place and the trim below makes up for it. The one hold miss, on
 ``u_distribute.symbol_count[13]_reg/SI``, ran through two hold buffers that were already of the slowest
 flavour.
 
@@ -97,6 +101,22 @@ figures. The summaries and the worst ten paths of each check are in ``runs/flat_
    * - the same at FF
      - 310.2, 309.7, 310.5 ps
      - 309.8, 309.1, 310.1 ps
+
+The tap arrivals at the lanes' ``clk`` pins (``build/flat_timing/tap_arrivals.txt``, which
+``check_targets.tcl`` now writes and ``make views`` copies into the hand-off's reports; the tree stage had
+estimated 257.5 to 258.3 ps at SS and a spread of 0.8 ps):
+
+.. code-block:: text
+
+   lane        SS      FF
+   u_lane0   281.2   179.9
+   u_lane1   274.6   179.4
+   u_lane2   282.4   192.7
+   u_lane3   287.3   193.9
+   u_lane4   286.8   193.5
+   u_lane5   287.2   194.1
+   u_lane6   273.7   178.6
+   u_lane7   280.7   179.6
 
 ``check_targets.tcl`` passed every target of the top: skew 92.1 ps, insertion 531.2 ps, tap spread
 13.6 and 15.5 ps, SLVT 8.5% of 175,761 cells, hold buffers 8.9% of cell area (top 10.9%, each lane

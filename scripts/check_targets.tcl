@@ -410,6 +410,22 @@ if {$level eq "dmp_lane"} {
       }
     }
     set arrivals [rise_arrivals $taps]
+
+    # every tap's arrival, for the hand-off's reports
+    set tap_file [file join [file dirname $flat_report] tap_arrivals.txt]
+    file mkdir [file dirname $tap_file]
+    set channel [open $tap_file w]
+    puts $channel "# written by scripts/check_targets.tcl from $db_file, $parasitics, clk rise at each lane clk pin"
+    foreach corner $corners {
+      if {![dict exists $arrivals $corner]} {
+        continue
+      }
+      foreach entry [lsort -index 0 [dict get $arrivals $corner]] {
+        puts $channel [format "%s %s %.1f" $corner {*}$entry]
+      }
+    }
+    close $channel
+
     foreach corner $corners {
       if {![dict exists $arrivals $corner] || [llength [dict get $arrivals $corner]] != [llength $taps]} {
         not_run tap_spread_$corner "the clock reaches no lane clk pin at $corner"
