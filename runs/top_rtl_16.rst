@@ -150,7 +150,20 @@ They were written afresh from the same files by two partial runs with ``--record
 bench,design,size,routing,power,slack,exceptions,constrained,record`` and ``--only placement,record``),
 which passed every check they ran: setup +3.995 ps, hold +1.195 ps, 53,966 timed endpoints, 13
 exceptions over 33,102 endpoints, wire 552,921 um, cell area 8,050.3 um2, 39,669 cells synthesized,
-301.9 mW. A full run with the new record was not made on these files. ``signoff/pending`` is empty,
-since every row it held (the hold miss, flat timing and the targets) now passes.
+301.9 mW. ``signoff/pending`` is empty, since every row it held (the hold miss, flat timing and the
+targets) now passes. A second full run at ``1e5e1a6``, with the new record, signed the top off:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 482 s
+   PASS  lvs          7 of 7 items passed (0 shorts, 0 of 57588 nets open, 0 of 834 ports unlabelled)
+   PASS  ir           VDD 1.7021 %, VSS 1.9103 % (at most 2)
+   PASS  mutants      29 of 30 and 20 of 20 caught (survivor 1)
+   PASS  drc          3 of 3 items passed, 3005 s, on 314 of the die's 1568 windows
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS dmp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock is not applicable in the worktree; ``signoff run --only lock`` from the main checkout passed
+at both levels.
 
 ``make scan-shift-top`` passed: three chains of 14,347, 14,346 and 1,247 flops, 512 bits each, none wrong.

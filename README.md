@@ -8,7 +8,7 @@ The routed top level of `top-rtl-16`: the eight lanes in two rows about the spin
 
 ## Status
 
-Both levels meet every target at this commit's flow. The lane, `lane-rtl-17`, is signed off (`signoff run signoff/dmp_lane.toml`: SIGNOFF PASS). The top, `top-rtl-16` (`top-rtl-15`'s database with the ECO of `fbc9a80`, built by `make dmp_top-final` on the lane views of `lane-rtl-17`), passed 28 checks of its full sign-off run, DRC, LVS, IR, slack and mutants among them. Its one failure was `record`, which compares the run's figures with `runs/signoff.csv`, because that file still held the figures of `top-rtl-13c`. The figures were then written there with `signoff run --record` on the same files (`runs/top_rtl_16.rst`). A `make signoff` from an empty `build/` was started on `fbc9a80` and had not finished when this commit was made, so the verdict SIGNOFF PASS for the top, and release 1.0, still wait on it. The figures below come from `top-rtl-16` and `lane-rtl-17` unless the last column names another run.
+Both levels are signed off and meet every target at this commit's flow. The lane, `lane-rtl-17`, has SIGNOFF PASS (`signoff run signoff/dmp_lane.toml`). The top, `top-rtl-16`, has SIGNOFF PASS with 29 checks passed (`signoff run signoff/dmp_top.toml`, run in a worktree, where the lock is not applicable; `signoff run --only lock` passes at both levels from this checkout). `top-rtl-16` is `top-rtl-15`'s database with the ECO of `fbc9a80`, built by `make dmp_top-final` on the lane views of `lane-rtl-17`. Its first sign-off failed only `record`, because `runs/signoff.csv` still held the figures of `top-rtl-13c`. After `--record` runs rewrote them, a second full run passed (`runs/top_rtl_16.rst`). The own checks of the top pass as well: flat timing in both modes at SS and FF, the targets, and scan shift. A `make signoff` from an empty `build/` was started on `fbc9a80`. It had reproduced both levels byte for byte when this commit landed, and was stopped there (`runs/clean_rebuilds.rst`). A clean run through to its end, and release 1.0, are still open. The figures below come from `top-rtl-16` and `lane-rtl-17` unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Closed since the last landing:
 
 Open:
 
-- SIGNOFF PASS of the top in one full run, and `make signoff` from an empty `build/`, which is running on `fbc9a80`; then release 1.0;
+- `make signoff` from an empty `build/` through to its end, and release 1.0;
 - the functional mode's case constants on `scan_en` and `scan_mode` have no proof or assertion behind them (`runs/constraints.rst`);
 - the placement of `top-rtl-15`, on which `top-rtl-16` rests, spread the spine's cells where `top-rtl-14b`'s were clustered, after a change to the lane abstract only. Global placement's last step jumped from 375,116 to 441,618 um of HPWL, and the cause was not found (`runs/top_rtl_15.rst`).
 
