@@ -56,4 +56,42 @@ before it.
      - ``top-rtl-13``
      - ECO and final databases, netlist and swap list equal, SIGNOFF FAIL as ``top-rtl-13``
 
-``make signoff`` has not been run from an empty build on a later commit.
+make signoff started on fbc9a80 (make-signoff-1e5e1a6)
+------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` ran in a fresh clone beside the main checkout, into an empty
+build folder. It was started at 02:51 on ``fbc9a80``. At 04:06, while the top was in global routing, the
+clone was moved on to ``1e5e1a6``, whose changes to ``fbc9a80`` are documents, ``runs/`` and an emptied
+``signoff/pending``, none of them an input of any flow stage. Both levels were built by 06:34 (3 h 43
+min). The lane took 33 minutes and the top's detailed route 108, with the same violation counts as
+``top-rtl-15`` after each iteration (16,225, 2,495, 1,677, 56, 0).
+
+Every database of the top from ``1_synth.v`` to ``6_final.odb``, the swap list, ``6_final.v`` and
+``6_final.def`` equal ``top-rtl-16``'s byte for byte. ``6_final.spef`` differs only in its date line.
+The GDS files of both levels differ in their timestamps, and ``strmcmp`` found no difference in either.
+The lane's final database, Liberty views and abstract equal ``lane-rtl-17``'s.
+
+The lane's sign-off, the first step after the flow, passed in the clone, where the lock is compared:
+
+.. code-block:: text
+
+   flow: both levels built
+   dmp_lane: SIGNOFF PASS dmp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The session had to land while the top's sign-off was running, and the run was stopped there. The top's
+sign-off, the own checks and the views of this run therefore did not finish. The same top database had
+SIGNOFF PASS in its own run (``runs/top_rtl_16.rst``).
+
+.. list-table:: Clean rebuilds against the recorded runs
+   :header-rows: 1
+
+   * - rebuild
+     - compared with
+     - result
+   * - ``make signoff`` started on ``fbc9a80``, lane
+     - ``lane-rtl-17``
+     - final database, views and abstract equal, GDS equal but for timestamps (``strmcmp``), SIGNOFF PASS
+   * - ``make signoff`` started on ``fbc9a80``, top
+     - ``top-rtl-16``
+     - every database, swap list, netlist and DEF equal, SPEF equal but for its date, GDS equal but for
+       timestamps (``strmcmp``); stopped during its sign-off

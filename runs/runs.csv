@@ -49,3 +49,4 @@ top-rtl-14b-drc-probe,dmp_top,rtl (3c29414),probe on top-rtl-14b's 6_1 with only
 top-rtl-15,dmp_top,rtl (1409184),6_final (detailed route 0 violations at the 4th iteration; signoff FAIL only on slack: hold -1.055 ps at FF on one scan input; LVS passed; flat skew 112.8 ps and tap spread 22.3 ps at SS over the targets),4.4,0,-1.1,0,0,8050,,8.5,top_rtl_15.rst
 top-rtl-15-eco-hold-cells,dmp_top,rtl (a5ec6ad),6_4_eco_apply stopped: one HB1 delay cell inserted; the reroute kept 862 M1 and M2 spacing violations after 1.5 iterations (48 min); reverted,,,,,862,,,,top_rtl_15.rst
 top-rtl-16,dmp_top,rtl (fbc9a80),6_final (top-rtl-15 to fill; ECO with 7 clock-trim swaps and a slower launching register; signoff PASS (29 passed) after record was rewritten, the first run having failed only record against top-rtl-13c's figures; flat skew 92.1 ps and tap spread 13.6/15.5 ps; the top's own checks (flat timing, targets, scan shift) pass),4.0,0,1.2,0,0,8050,,8.5,top_rtl_16.rst
+make-signoff-1e5e1a6,both,rtl (fbc9a80 then 1e5e1a6),make signoff from an empty build: both levels rebuilt byte for byte as lane-rtl-17 and top-rtl-16 (GDS and SPEF equal but for timestamps); lane SIGNOFF PASS with the lock compared; stopped during the top sign-off at the landing,,,,,,,,,clean_rebuilds.rst

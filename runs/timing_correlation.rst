@@ -1,6 +1,13 @@
 Top level: flow and sign-off timing compared (top-rtl-13c)
 ==========================================================
 
+On ``top-rtl-16`` the final stage read setup +4.4 ps at SS and hold +1.8 ps at FF, and sign-off read
++4.0 ps and +1.2 ps. The script below was run on it but no longer matches the flow. Its flow mode still
+reads the SDC on bare wires, which ``flow/final.tcl`` stopped doing after this record. It therefore picked
+a reference register 29.5 ps after the mean and put the equalizer inputs at -27.5 ps, which the final stage
+did not read. With ``SWITCH=all`` it stopped with ``STA-0107`` (no scene ``fast`` with one corner loaded).
+The script was not brought up to date, and the figures below are those of ``top-rtl-13c``.
+
 The top's final stage read +3.1 ps of setup at SS and +3.7 ps of hold at FF on ``top-rtl-13c``, and
 sign-off read +6.2 ps and +1.1 ps on the same database. The ECO's hold swaps used a 20-ps margin to cover
 that difference. ``scripts/timing_correlation.tcl`` measures it endpoint by endpoint. It takes the 20

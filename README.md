@@ -8,7 +8,7 @@ The routed top level of `top-rtl-16`: the eight lanes in two rows about the spin
 
 ## Status
 
-Both levels are signed off and meet every target at this commit's flow. The lane, `lane-rtl-17`, has SIGNOFF PASS (`signoff run signoff/dmp_lane.toml`). The top, `top-rtl-16`, has SIGNOFF PASS with 29 checks passed (`signoff run signoff/dmp_top.toml`, run in a worktree, where the lock is not applicable; `signoff run --only lock` passes at both levels from this checkout). `top-rtl-16` is `top-rtl-15`'s database with the ECO of `fbc9a80`, built by `make dmp_top-final` on the lane views of `lane-rtl-17`. Its first sign-off failed only `record`, because `runs/signoff.csv` still held the figures of `top-rtl-13c`. After `--record` runs rewrote them, a second full run passed (`runs/top_rtl_16.rst`). The own checks of the top pass as well: flat timing in both modes at SS and FF, the targets, and scan shift. A `make signoff` from an empty `build/` was started on `fbc9a80`. It had reproduced both levels byte for byte when this commit landed, and was stopped there (`runs/clean_rebuilds.rst`). A clean run through to its end, and release 1.0, are still open. The figures below come from `top-rtl-16` and `lane-rtl-17` unless the last column names another run.
+Both levels are signed off and meet every target at this commit's flow. The lane, `lane-rtl-17`, has SIGNOFF PASS (`signoff run signoff/dmp_lane.toml`). The top, `top-rtl-16`, has SIGNOFF PASS with 29 checks passed (`signoff run signoff/dmp_top.toml`, run in a worktree, where the lock is not applicable; `signoff run --only lock` passes at both levels from this checkout). `top-rtl-16` is `top-rtl-15`'s database with the ECO of `fbc9a80`, built by `make dmp_top-final` on the lane views of `lane-rtl-17`. Its first sign-off failed only `record`, because `runs/signoff.csv` still held the figures of `top-rtl-13c`. After `--record` runs rewrote them, a second full run passed (`runs/top_rtl_16.rst`). The own checks of the top pass as well: flat timing in both modes at SS and FF, the targets, and scan shift. A `make signoff` from an empty `build/` was started on `fbc9a80`. It had rebuilt both levels byte for byte as `lane-rtl-17` and `top-rtl-16` (the GDS and SPEF files equal but for their timestamps) and the lane had passed its sign-off in it (SIGNOFF PASS, 29 passed, the lock compared) when this commit landed. It was stopped during the top's sign-off (`runs/clean_rebuilds.rst`). A clean run through to its end, and release 1.0, are still open. The figures below come from `top-rtl-16` and `lane-rtl-17` unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
