@@ -1,487 +1,173 @@
-Top level: flow and sign-off timing compared (top-rtl-13c)
-==========================================================
+Top level: flow and sign-off timing compared (top-rtl-16)
+=========================================================
 
-On ``top-rtl-16`` the final stage read setup +4.4 ps at SS and hold +1.8 ps at FF, and sign-off read
-+4.0 ps and +1.2 ps. The script below was run on it but no longer matches the flow. Its flow mode still
-reads the SDC on bare wires, which ``flow/final.tcl`` stopped doing after this record. It therefore picked
-a reference register 29.5 ps after the mean and put the equalizer inputs at -27.5 ps, which the final stage
-did not read. With ``SWITCH=all`` it stopped with ``STA-0107`` (no scene ``fast`` with one corner loaded).
-The script was not brought up to date, and the figures below are those of ``top-rtl-13c``.
-
-The top's final stage read +3.1 ps of setup at SS and +3.7 ps of hold at FF on ``top-rtl-13c``, and
-sign-off read +6.2 ps and +1.1 ps on the same database. The ECO's hold swaps used a 20-ps margin to cover
-that difference. ``scripts/timing_correlation.tcl`` measures it endpoint by endpoint. It takes the 20
-worst setup endpoints at SS and the 20 worst hold endpoints at FF in the functional mode from sign-off's
-own facts (``build/signoff/dmp_top/timing/func/{SS,FF}/sta.tsv``) and times them in an OpenROAD session
-loaded as ``flow/final.tcl`` loads it: both corners, the stage's own SPEF, the SDC through
-``read_constraints``. ``SWITCH`` takes one factor at a time as sign-off takes it, and ``SWITCH=all`` sets
-up sign-off's session as far as the project can reproduce it (one corner, sign-off's SPEF read before
-and after the SDC, the SDC as written, sign-off's analysis settings). The sign-off figures themselves
-are sign-off's.
+The top's final stage read setup +4.4 ps at SS and hold +1.8 ps at FF on ``top-rtl-16``, and sign-off
+read +4.0 ps and +1.2 ps on the same database. ``scripts/timing_correlation.tcl`` takes the 20 worst
+setup endpoints at SS and the 20 worst hold endpoints at FF of the functional mode from sign-off's facts
+(``build/signoff/dmp_top/timing/func/{SS,FF}/sta.tsv``) and times them in a session loaded as
+``flow/final.tcl`` loads it: both corners, ``6_final.spef`` read before and after the SDC, and the SDC
+through ``read_constraints``. ``SWITCH`` takes factors as sign-off takes them, and ``SWITCH=all`` is
+sign-off's session as far as the project reproduces it. Where one corner or one reference register
+serves one side, each side gets a child session of its own. The figures below come from the script as
+committed with this record, run from a worktree at ``4b891ac``:
 
 .. code-block:: text
 
-   SETTINGS=flow/settings/dmp_top.tcl BUILD_DIR=build/dmp_top THREADS=1 [SWITCH=...] [SIDES=...] \
-     [REFERENCE="clk PIN ring_clk PIN"] [DB=...] [SPEF=...] REPORT=FILE \
-     openroad -no_init -exit -threads 1 scripts/timing_correlation.tcl
+   SETTINGS=flow/settings/dmp_top.tcl BUILD_DIR=build/dmp_top THREADS=3 REPORT=FILE [SWITCH=... | SWITCH=all] \
+     [SIDES=setup|hold] [REFERENCE="clk PIN ring_clk PIN"] [DB=...] [SPEF=...] [COUNT=20] [LABEL=NAME] \
+     openroad -threads 3 -no_init -exit scripts/timing_correlation.tcl
+
+The previous version still read the SDC on bare wires, as the flow did up to ``top-rtl-13c``, and put the
+equalizer inputs of ``top-rtl-16`` at -27.5 ps. Its ``SWITCH=all`` loaded one corner and read parasitics for two, so it
+stopped with ``STA-0107``. The flow mode now gives the final stage's summary exactly: setup 4.44 and
+hold 7.61 ps at SS, setup 95.10 and hold 1.78 ps at FF (4.4, 7.6, 95.1 and 1.8 ps in
+``6_final_timing.txt``). ``SWITCH=all`` gives sign-off's: 4.00, 7.61, 96.05 and 1.20 ps (sign-off 3.995,
+7.614, 96.055 and 1.195 ps).
 
 Cause
 -----
 
-Register-to-register paths agree to 0.00 ps. Every difference is on the equalizer inputs and comes
-from the register that the port budgets count from. The SDC's ``at_mean_arrival`` picks the register
-nearest the mean clock arrival when the SDC is read. ``flow/final.tcl`` and ``flow/eco.tcl`` read the
-SDC before the SPEF, so the pick is made with no wire parasitics. With the routed wires annotated, the
-flow's register is clocked 14.3 ps after the mean at SS and 12.0 ps after it at FF. Sign-off reads its
-SPEF first and picks a register within 0.01 ps of the mean at each corner.
+Register-to-register paths agree to 0.00 ps. Every difference is on a port path and comes from the
+register that the port budgets count from. ``at_mean_arrival`` picks the register whose clock arrival,
+midway between early and late, lies nearest the mean of the clock's registers. With both corners in one
+session it takes one register for both, the one whose larger offset is smallest, while sign-off takes
+the nearest at each corner in a session of its own. The budgets count from the reference's late
+arrival in setup and its early arrival in hold, and registers at the same midway arrival differ by
+several picoseconds in their early-to-late spread. The flow's register lies 0.18 ps from the mean at
+SS, yet it starts the setup budget 2.39 ps earlier than sign-off's.
 
-.. list-table:: Port reference of ``clk`` (arrival midway between early and late, extracted wires)
-   :header-rows: 1
+.. table:: Reference registers of ``clk`` (ps)
 
-   * - session
-     - register
-     - SS (ps)
-     - FF (ps)
-   * - mean over the top's registers
-     -
-     - 458.24
-     - 286.54
-   * - flow, SDC before SPEF
-     - ``g_staging[5].u_staging.g_entry[3].entry[108]_reg``
-     - 472.49
-     - 298.52
-   * - flow, SPEF before SDC (the fix)
-     - ``g_staging[3].u_staging.g_entry[0].entry[87]_reg``
-     - 457.28
-     - 287.50
-   * - sign-off, SS session
-     - ``u_ingress.g_entry[1].entry[273]_reg``
-     - 458.24
-     -
-   * - sign-off, FF session
-     - ``beat[191]_reg``
-     -
-     - 286.53
+   ===========================  ===================================================  =========  =======  =========  ========
+   session                      register                                             SS midway  SS late  FF midway  FF early
+   ===========================  ===================================================  =========  =======  =========  ========
+   mean of the top's registers                                                       458.63              289.10
+   final stage, both corners    ``u_ingress.capture[1]_reg``                         458.81     489.93   288.91     269.66
+   ECO, on the filled database  ``u_ingress.capture[211]_reg``                       460.53     491.58   289.66     270.30
+   sign-off at SS               ``g_staging[3].u_staging.g_entry[0].entry[43]_reg``  458.63     492.32
+   sign-off at FF               ``g_staging[4].u_staging.g_entry[0].entry[12]_reg``                      289.10     269.08
+   ===========================  ===================================================  =========  =======  =========  ========
 
-``ring_clk``'s budgets move the same way (``ptrs[16]_reg``, 7.4 ps late at SS), but no ring port is
-among the 40 endpoints. The hold path of ``eq_q[52]`` shows the shift. In the flow's session the input
-delay counts from the early arrival of ``entry[108]_reg``:
+The path of ``eq_i[26]`` in the final stage's ``6_final_paths.txt`` (+6.4 ps) and in sign-off's
+``timing/func/SS/setup.rpt`` (+4.0 ps):
 
 .. code-block:: text
 
-   0.8  277.4 ^ g_staging[5].u_staging.g_entry[3].entry[108]_reg/CLK (SDFHx1_ASAP7_75t_L)
-   0.0  277.4 v input external delay
+                         489.9  489.9   clock network delay (propagated)
+                         530.0 1019.9 v input external delay
 
-and in sign-off's ``timing/func/FF/hold.rpt`` from that of ``beat[191]_reg``:
+                    0.0169    0.0007    0.4923 ^ g_staging[3].u_staging.g_entry[0].entry[43]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                              0.5300    1.0223 v input external delay
 
-.. code-block:: text
-
-                   0.0092    0.0002    0.2664 ^ beat[191]_reg/CLK (SDFHx1_ASAP7_75t_L)
-                             0.0000    0.2664 v input external delay
-                                       0.0011   slack (MET)
-
-The input reaches the register 11.0 ps later in the flow's view, which is the whole hold difference. At
-SS the flow's input delay starts at 507.1 ps (``6_final_paths.txt``), the late arrival of the same
-register, and the inputs lose 16.3 ps of setup. The flow's summary is therefore off in opposite
-directions: its worst setup is an equalizer input at +3.1 ps where sign-off's is a register path at
-+6.2 ps, and its worst hold is a register path at +3.7 ps where sign-off's is ``eq_q[52]`` at +1.1 ps.
-The 20-ps margin was needed because the ECO session saw that input 11 ps better than sign-off
-(``top_rtl_13c.rst``, where the 8-ps margin of ``top-rtl-13b`` did not reach it).
+At FF the flow's reference arrives early at 269.7 ps and sign-off's at 269.1 ps, so ``eq_sinr[36]``
+reads +1.8 ps of hold in the flow and +1.2 ps in sign-off. The ``ring_clk`` references differ too
+(``odd_mask[45]_reg`` against ``ptrs[7]_reg`` and ``odd_mask[2]_reg``), but no ring port is among the
+40 endpoints.
 
 Factors
 -------
 
-Each factor was changed alone from the flow's setup. Only the port reference changes a slack.
+Each factor was switched alone from the flow's session, and only the corner loading changes a slack.
+Holding the two-corner session at sign-off's register (``reference``) gives the same change, so the
+two-corner library load (``STA-1111`` on the FF views of the RVT XOR, XNOR and half-adder cells) moves
+none of these paths.
 
-.. list-table:: Largest change of any of the 40 slacks, one factor at a time
-   :header-rows: 1
+.. table:: Largest change of any of the 40 slacks against the flow's session (ps)
 
-   * - factor (``SWITCH``)
-     - what changes
-     - largest change (ps)
-   * - parasitics
-     - sign-off's ``SS.spef`` and ``FF.spef`` in place of ``6_final.spef``
-     - 0.00 (the files differ only in the date line)
-   * - reference
-     - SPEF read before and after the SDC, both corners still loaded
-     - 16.8 setup, 9.9 hold, ports only
-   * - derates and analysis
-     - on-chip variation set explicitly, recovery, removal and clock gating checks on
-     - 0.00 (both sessions read the SDC's 0.95 and 1.05 derates)
-   * - mode
-     - the SDC as written, without ``read_constraints``'s ``scan_en`` override
-     - 0.00
-   * - corner loading
-     - one corner a session, the reference register held at the flow's
-     - 0.00
-   * - all
-     - sign-off's session as reproduced
-     - equals sign-off's slack to 0.00 on all 40
+   ==============  ========================================================================================================  =====  =====
+   ``SWITCH``      what changes                                                                                              setup  hold
+   ==============  ========================================================================================================  =====  =====
+   ``parasitics``  sign-off's ``SS.spef`` and ``FF.spef``, equal to ``6_final.spef`` but for the date line                   0.00   0.00
+   ``libraries``   sign-off's copies of the sequential libraries, without the ``when`` of the clock gates' falling GCLK arc  0.00   0.00
+   ``mode``        the SDC as written, without ``read_constraints``'s ``scan_en`` budget                                     0.00   0.00
+   ``analysis``    propagated clocks, on-chip variation, recovery, removal and gating checks set explicitly                  0.00   0.00
+   ``corners``     one corner a session, the register picked at that corner                                                  -2.39  -0.58
+   ``reference``   both corners, the register held at sign-off's for the side's corner                                       -2.39  -0.58
+   ``all``         the first five together                                                                                   -2.39  -0.58
+   ==============  ========================================================================================================  =====  =====
 
-The last 0.50 ps of setup and 1.13 ps of hold are where the reference and the corner loading meet. With
-both corners in one session, one register serves both, and ``at_mean_arrival`` takes the one whose
-larger offset is smallest (``entry[87]_reg``, 0.96 ps early at SS and 0.96 ps late at FF), where
-sign-off takes the nearest at each corner. Held at sign-off's register, the flow's own two-corner
-session gives sign-off's slack to 0.00 on all 40. The library load of two corners, which leaves the FF
-view of the RVT XOR, XNOR and half-adder cells with fewer arcs (STA-1111 in the stage logs), moved none
-of these slacks. The ECO stage's own extraction (``6_4_eco_before.spef``) on the final database gave the
-same 40 slacks as the final stage's SPEF.
+.. table:: The 20 worst setup endpoints at SS and hold endpoints at FF of sign-off (ps)
 
-.. list-table:: Setup at SS, the 20 worst endpoints of sign-off (ps)
-   :header-rows: 1
-
-   * - endpoint
-     - sign-off
-     - flow
-     - flow minus sign-off
-     - from the pick on bare pins
-     - from one register for both corners
-   * - ``u_drain.need[6]_reg/D``
-     - 6.24
-     - 6.24
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``re_slot[212]_reg/D``
-     - 15.64
-     - 15.64
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``re_slot[51]_reg/D``
-     - 16.06
-     - 16.06
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``re_slot[50]_reg/D``
-     - 16.51
-     - 16.51
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``d1_llr[109]_reg/D``
-     - 16.68
-     - 16.68
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``re_slot[163]_reg/D``
-     - 18.07
-     - 18.07
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``re_slot[218]_reg/D``
-     - 18.79
-     - 18.79
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``d1_llr[267]_reg/D``
-     - 18.88
-     - 18.88
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``re_slot[219]_reg/D``
-     - 19.30
-     - 19.30
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``u_ingress.capture[211]_reg/D`` (``eq_sinr[19]``)
-     - 19.42
-     - 3.10
-     - -16.32
-     - -16.82
-     - 0.50
-   * - ``u_ingress.capture[260]_reg/D``
-     - 19.43
-     - 3.12
-     - -16.31
-     - -16.81
-     - 0.50
-   * - ``u_ingress.capture[266]_reg/D``
-     - 19.47
-     - 3.15
-     - -16.32
-     - -16.82
-     - 0.50
-   * - ``re_slot[211]_reg/D``
-     - 19.50
-     - 19.50
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``u_ingress.capture[262]_reg/D``
-     - 19.56
-     - 3.24
-     - -16.32
-     - -16.82
-     - 0.50
-   * - ``u_ingress.capture[269]_reg/D``
-     - 19.74
-     - 3.43
-     - -16.31
-     - -16.81
-     - 0.50
-   * - ``u_ingress.capture[163]_reg/D``
-     - 19.75
-     - 3.43
-     - -16.32
-     - -16.82
-     - 0.50
-   * - ``u_ingress.capture[17]_reg/D``
-     - 19.78
-     - 3.47
-     - -16.31
-     - -16.82
-     - 0.51
-   * - ``d1_llr[63]_reg/D``
-     - 19.86
-     - 19.86
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``u_ingress.capture[273]_reg/D``
-     - 19.94
-     - 3.63
-     - -16.31
-     - -16.81
-     - 0.50
-   * - ``u_ingress.capture[272]_reg/D``
-     - 20.05
-     - 3.74
-     - -16.31
-     - -16.81
-     - 0.50
-
-.. list-table:: Hold at FF, the 20 worst endpoints of sign-off (ps)
-   :header-rows: 1
-
-   * - endpoint
-     - sign-off
-     - flow
-     - flow minus sign-off
-     - from the pick on bare pins
-     - from one register for both corners
-   * - ``u_ingress.capture[148]_reg/D`` (``eq_q[52]``)
-     - 1.06
-     - 12.08
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[256]_reg/D``
-     - 2.87
-     - 13.89
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[2]_reg/D``
-     - 3.61
-     - 14.62
-     - 11.01
-     - 9.88
-     - 1.13
-   * - ``u_ingress.capture[152]_reg/D``
-     - 3.70
-     - 14.72
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[257]_reg/D``
-     - 3.71
-     - 14.73
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``g_staging[5].u_staging.g_entry[0].entry[103]_reg/SI``
-     - 3.73
-     - 3.73
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``u_ingress.capture[3]_reg/D``
-     - 3.76
-     - 14.77
-     - 11.01
-     - 9.89
-     - 1.12
-   * - ``u_ingress.capture[11]_reg/D``
-     - 3.84
-     - 14.86
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[21]_reg/D``
-     - 3.91
-     - 14.92
-     - 11.01
-     - 9.89
-     - 1.12
-   * - ``u_ingress.capture[10]_reg/D``
-     - 4.00
-     - 15.02
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[0]_reg/D``
-     - 4.10
-     - 15.12
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[279]_reg/D``
-     - 4.15
-     - 15.16
-     - 11.01
-     - 9.89
-     - 1.12
-   * - ``u_ingress.capture[187]_reg/D``
-     - 4.44
-     - 15.45
-     - 11.01
-     - 9.89
-     - 1.12
-   * - ``u_ingress.capture[196]_reg/D``
-     - 4.58
-     - 15.60
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[258]_reg/D``
-     - 4.58
-     - 15.60
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[259]_reg/D``
-     - 4.82
-     - 15.83
-     - 11.01
-     - 9.88
-     - 1.13
-   * - ``u_ingress.capture[1]_reg/D``
-     - 5.04
-     - 16.06
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[217]_reg/D``
-     - 5.27
-     - 16.29
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[8]_reg/D``
-     - 5.30
-     - 16.32
-     - 11.02
-     - 9.89
-     - 1.13
-   * - ``u_ingress.capture[15]_reg/D``
-     - 5.33
-     - 16.35
-     - 11.02
-     - 9.89
-     - 1.13
-
-Flow error and fix
-------------------
-
-The order of SDC and SPEF in ``flow/final.tcl`` and ``flow/eco.tcl`` is a flow error. Both must read
-their SPEF for each corner before ``read_constraints func`` and again after it, as sign-off does. With
-that order alone (``SWITCH=reference``), the input paths read within 0.50 ps of setup and 1.13 ps of
-hold of sign-off, and the final stage's summary comes to sign-off's but for the fast corner:
-
-.. list-table:: Worst slack of each corner, func, ``top-rtl-13c`` (ps)
-   :header-rows: 1
-
-   * - figure
-     - flow as it stands
-     - flow with SPEF before SDC
-     - sign-off
-   * - setup at SS
-     - +3.10
-     - +6.24
-     - +6.24
-   * - hold at SS
-     - +15.17
-     - +15.17
-     - +15.17
-   * - setup at FF
-     - +117.82
-     - +105.65
-     - +104.86
-   * - hold at FF
-     - +3.73
-     - +2.19
-     - +1.06
-
-The change is not in the flow yet. ``cts.tcl`` and ``global_route.tcl`` also read the SDC before their
-estimated parasitics, so hold repair before routing counted the equalizer inputs from a register picked
-on bare pins too. That offset was not measured.
+   ===========  ===========================================  ===========  ========  ====  ==========  ==========
+   check        endpoint                                     from         sign-off  flow  difference  SWITCH=all
+   ===========  ===========================================  ===========  ========  ====  ==========  ==========
+   setup at SS  u_ingress.capture[26]_reg/D                  eq_i[26]     4.00      6.38  +2.39       4.00
+   setup at SS  u_ingress.capture[25]_reg/D                  eq_i[25]     4.02      6.40  +2.39       4.02
+   setup at SS  u_ingress.capture[71]_reg/D                  eq_i[71]     4.21      6.60  +2.39       4.21
+   setup at SS  d1_llr[219]_reg/D                            register     4.44      4.44  0.00        4.44
+   setup at SS  u_ingress.capture[232]_reg/D                 eq_sinr[40]  4.82      7.21  +2.39       4.82
+   setup at SS  u_ingress.capture[124]_reg/D                 eq_q[28]     4.86      7.25  +2.39       4.86
+   setup at SS  d1_llr[171]_reg/D                            register     5.13      5.13  0.00        5.13
+   setup at SS  u_ingress.capture[235]_reg/D                 eq_sinr[43]  5.37      7.76  +2.39       5.37
+   setup at SS  u_ingress.capture[220]_reg/D                 eq_sinr[28]  5.71      8.09  +2.39       5.71
+   setup at SS  u_ingress.capture[53]_reg/D                  eq_i[53]     5.76      8.15  +2.39       5.76
+   setup at SS  d1_llr[120]_reg/D                            register     6.10      6.10  0.00        6.10
+   setup at SS  u_ingress.capture[120]_reg/D                 eq_q[24]     6.19      8.57  +2.39       6.19
+   setup at SS  u_ingress.capture[238]_reg/D                 eq_sinr[46]  6.19      8.58  +2.39       6.19
+   setup at SS  u_ingress.capture[119]_reg/D                 eq_q[23]     6.20      8.59  +2.39       6.20
+   setup at SS  u_ingress.capture[111]_reg/D                 eq_q[15]     6.25      8.63  +2.39       6.25
+   setup at SS  u_ingress.capture[125]_reg/D                 eq_q[29]     6.29      8.68  +2.39       6.29
+   setup at SS  u_ingress.capture[106]_reg/D                 eq_q[10]     6.66      9.05  +2.39       6.66
+   setup at SS  u_ingress.capture[103]_reg/D                 eq_q[7]      6.85      9.24  +2.39       6.85
+   setup at SS  u_ingress.capture[251]_reg/D                 eq_sinr[59]  6.86      9.24  +2.39       6.86
+   setup at SS  d1_llr[72]_reg/D                             register     6.86      6.86  0.00        6.86
+   hold at FF   u_ingress.capture[228]_reg/D                 eq_sinr[36]  1.20      1.78  +0.58       1.20
+   hold at FF   ptrs[0]_reg/SI                               register     2.71      2.71  0.00        2.71
+   hold at FF   u_ingress.capture[240]_reg/D                 eq_sinr[48]  4.03      4.61  +0.58       4.03
+   hold at FF   count_count[2]_reg/SI                        register     4.31      4.31  0.00        4.31
+   hold at FF   u_ingress.capture[193]_reg/D                 eq_sinr[1]   4.87      5.45  +0.58       4.87
+   hold at FF   ptrs[4]_reg/SI                               register     5.30      5.30  0.00        5.30
+   hold at FF   u_ingress.capture[155]_reg/D                 eq_q[59]     5.82      6.40  +0.58       5.82
+   hold at FF   u_output.skid_count[1]_reg/D                 cw_ready     6.10      6.68  +0.58       6.10
+   hold at FF   u_distribute.symbol_count[11]_reg/SI         register     6.11      6.11  0.00        6.11
+   hold at FF   u_ingress.capture[182]_reg/D                 eq_q[86]     6.13      6.71  +0.58       6.13
+   hold at FF   u_ingress.capture[223]_reg/SI                register     6.26      6.26  0.00        6.26
+   hold at FF   u_ingress.capture[190]_reg/D                 eq_q[94]     6.31      6.89  +0.58       6.31
+   hold at FF   u_ingress.capture[189]_reg/D                 eq_q[93]     6.37      6.95  +0.58       6.37
+   hold at FF   u_ingress.capture[218]_reg/SI                register     6.62      6.62  0.00        6.62
+   hold at FF   u_ingress.capture[114]_reg/D                 eq_q[18]     6.64      7.22  +0.58       6.64
+   hold at FF   u_ingress.capture[123]_reg/SI                register     6.67      6.67  0.00        6.67
+   hold at FF   u_ingress.capture[17]_reg/D                  eq_i[17]     6.68      7.26  +0.58       6.68
+   hold at FF   u_count_records.g_entry[0].entry[12]_reg/SI  register     6.83      6.83  0.00        6.83
+   hold at FF   u_count_records.write_pointer[2]_reg/SI      register     6.86      6.86  0.00        6.86
+   hold at FF   u_ingress.capture[249]_reg/D                 eq_sinr[57]  6.92      7.50  +0.58       6.92
+   ===========  ===========================================  ===========  ========  ====  ==========  ==========
 
 ECO margins
 -----------
 
-What remains after the fix is the two-corner reference, on port paths only: at most 0.50 ps of setup and
-1.13 ps of hold read better by the flow than by sign-off. The fixed ECO session picks its register on
-the filled database before its own swaps (``g_staging[4].u_staging.g_entry[1].entry[90]_reg``). Held
-there, the final database reads the same inputs 0.78 ps better in hold and 0.15 ps worse in setup. The
-remaining gap supports an ``eco_hold_swap_margin_ps`` of 2 ps and an ``eco_setup_margin_ps`` of 1 ps,
-each the largest difference rounded up to a whole picosecond, which leaves at least 0.87 ps of hold and
-0.50 ps of setup at sign-off for paths that the ECO brings to its margins. Both figures assume that the
-SPEF is read before the SDC. Without the fix the hold margin must stay at least 12 ps. With it, the ECO
-session on the filled database reads ``eq_q[52]``'s path at -0.23 ps of hold at FF before any swap,
-where the present order reads it at +10.01 ps. That is why the 8-ps margin of ``top-rtl-13b`` missed
-it, and a 2-ps margin reaches it once the order is fixed.
+The flow reads parasitics and constraints in sign-off's order, so no flow error remains among these
+factors. The difference left comes from timing both corners in one session. The final stage and the
+ECO would match sign-off on port paths only by timing each corner in a session of its own, a flow change
+that was not made.
 
-Hold buffers
-------------
-
-``scripts/check_targets.tcl`` counts the cells named ``hold<N>`` by ``repair_timing -hold`` against all
-counted cells (fill, taps and decap aside). Run on ``lane-rtl-15`` and ``top-rtl-13c``:
-
-.. code-block:: text
-
-   PASS hold_buffers: 9.1% of cell area, 2637 hold buffers, 192.2 um2 of 2114.9 um2, limit 10.0%
-   PASS hold_buffers: 9.7% of cell area, top 12185 hold buffers, 888.7 um2 of 8029.7 um2, each of 8 lanes 2637 hold buffers, 192.2 um2 of 2114.9 um2, limit 10.0%
-
-.. list-table:: Hold-buffer share of cell area
-   :header-rows: 1
-
-   * - level
-     - hold buffers
-     - hold-buffer area (um2)
-     - cell area (um2)
-     - share
-   * - lane (``lane-rtl-15``), each of 8
-     - 2,637
-     - 192.2
-     - 2,114.9
-     - 9.1%
-   * - top alone (``top-rtl-13c``)
-     - 12,185
-     - 888.7
-     - 8,029.7
-     - 11.1%
-   * - both levels
-     - 33,281
-     - 2,426.3
-     - 24,948.9
-     - 9.7%
-
-Both levels together are under the 10% target, and the top alone is over it. The ECO's hold swaps
-change flavours and add no area, so the margins above do not move these figures. The final stage's own
-report (``6_final_hold_buffers.txt``, 12,190 buffers, 889.1 um2) matches every name that begins with
-``hold``, a wider rule than the check's.
+The ECO decides its swaps in its own session, which picks ``u_ingress.capture[211]_reg`` on the filled
+database before any swap (the script with ``DB=build/dmp_top/6_3_fill.odb`` and
+``SPEF=build/dmp_top/6_4_eco_before.spef``). Held at that register (``REFERENCE``), the final database
+reads the port paths 0.74 ps better in setup and 1.22 ps better in hold than sign-off, and its hold at
+FF, 2.41 ps, is the ECO's closing figure (2.4 ps in ``6_4_eco_timing.txt``). The present margins cover
+that pick, with 0.26 ps left of the 1-ps ``eco_setup_margin_ps`` and 0.78 ps of the 2-ps
+``eco_hold_swap_margin_ps``. The pick is made afresh on every database, and the final stage's pick by the
+same rule read setup 2.39 ps better. Taking the larger measured difference of the two picks, rounded up
+to a whole picosecond, ``eco_setup_margin_ps`` should be raised to 3 ps, and ``eco_hold_swap_margin_ps``
+stays at 2 ps. Neither is a bound. At SS 1,271 registers of ``clk`` lie within 1 ps of the mean, with
+early-to-late spreads of 59.84 to 67.96 ps, so a pick among them could start the setup budget up to
+4.8 ps before sign-off's register does. The 844 at FF (37.47 to 41.10 ps) could start the hold budget up
+to 2.3 ps after it.
 
 Not run
 -------
 
-The fix was timed by ``SWITCH=reference`` on the finished database only. Neither the ECO nor the final
-stage was run with it, and ``top-rtl-13c`` was not rebuilt or signed off again with new margins. TT,
-the shift mode and endpoints beyond the 40 were not compared, except for the worst slack of each corner
-in each session. The reference offset at the stages before routing and the lane level were not measured.
+The margin was not changed, and neither the ECO nor the final stage was run again. TT, the shift mode
+and endpoints beyond the 40 were not compared, except for the worst slack of each corner. The lane level
+and the stages before routing were not measured. Sign-off's wrappers of the SDC commands were not
+reproduced, and sign-off times with one thread where the script used three. The script's checks were
+seen to fail on a missing sign-off folder, a facts file cut to 10 slack lines, an unknown factor and a
+child session without its SPEF (paths shortened):
+
+.. code-block:: text
+
+   Error: timing_correlation.tcl, 57 no file .../missing_signoff/timing/func/SS/sta.tsv
+   Error: timing_correlation.tcl, 104 .../short_signoff/timing/func/SS/sta.tsv holds 10 setup endpoints, fewer than 20
+   Error: timing_correlation.tcl, 34 unknown factor derates
+   Error: timing_correlation.tcl, 129 the setup session failed, see .../bad_child_setup.log
