@@ -1,7 +1,7 @@
 Rebuilds from a clean checkout
 ==============================
 
-Two rebuilds from a clean checkout into an empty build folder checked that ``make`` reproduces the
+Rebuilds from a clean checkout into an empty build folder checked that ``make`` reproduces the
 databases of the recorded runs.
 
 Lane of 3d53bc8 (lane-rtl-15-rebuild)
@@ -95,3 +95,48 @@ SIGNOFF PASS in its own run (``runs/top_rtl_16.rst``).
      - ``top-rtl-16``
      - every database, swap list, netlist and DEF equal, SPEF equal but for its date, GDS equal but for
        timestamps (``strmcmp``); stopped during its sign-off
+
+make signoff of 4b891ac, release 1.0 (make-signoff-4b891ac)
+-----------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` ran in a fresh clone of ``4b891ac`` beside the main checkout,
+into an empty build folder, from 07:09. The flow built both levels by 11:06 (3 h 57 min, the lane in 32
+minutes). From 08:15 a probe of the top on another branch ran beside it at niceness 10, and the top's
+detailed route took 124 minutes against 116 in ``make-signoff-1e5e1a6``, with the same violation counts
+after each iteration (16,225, 2,495, 1,677, 56, 0).
+
+Every database of both levels, the ECO's swap lists, netlists and DEF files equal those of
+``lane-rtl-17`` and ``top-rtl-16`` byte for byte. The SPEF files differ only in their date line, and
+``strmcmp`` found no difference between the GDS files of either level. The outcome
+(``build/signoff/outcome.txt``):
+
+.. code-block:: text
+
+   flow: both levels built
+   dmp_lane: SIGNOFF PASS dmp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   dmp_top: SIGNOFF PASS dmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks: passed
+   views: built in build/handoff
+
+The lane's sign-off ended at 11:12 and the top's at 12:03, the top with 30 checks passed, the lock among
+them. The own checks passed by 12:15: the four-state reset check, the target checks at both levels with
+their bad cases, flat timing in both modes at SS and FF with its bad case (setup +1.6 ps at SS, hold +7.6
+ps at SS and +1.1 ps at FF, skew 92.1 ps at SS and 65.8 ps at FF, tap spread 13.6 and 15.5 ps), and scan
+shift through every chain of both levels (3 chains of 14,347, 14,346 and 1,247 flops, 512 bits each, none
+wrong). The views (34 files and the manifest) were built by 12:20, and the whole target took 5 h 11 min.
+Commit ``4b891ac`` is release 1.0 (tag ``v1.0``).
+
+.. list-table:: Clean rebuilds against the recorded runs
+   :header-rows: 1
+
+   * - rebuild
+     - compared with
+     - result
+   * - ``make signoff`` of ``4b891ac``, lane
+     - ``lane-rtl-17``
+     - every database, views and abstract equal, SPEF equal but for its date, GDS equal but for
+       timestamps (``strmcmp``), SIGNOFF PASS (29 passed)
+   * - ``make signoff`` of ``4b891ac``, top
+     - ``top-rtl-16``
+     - every database, swap list, netlist and DEF equal, SPEF equal but for its date, GDS equal but for
+       timestamps (``strmcmp``), SIGNOFF PASS (30 passed)

@@ -48,5 +48,7 @@ lane-rtl-17,dmp_lane,rtl (1409184),6_final (signoff PASS: 27 passed with lock no
 top-rtl-14b-drc-probe,dmp_top,rtl (3c29414),probe on top-rtl-14b's 6_1 with only the 1980 nets on lane pins routed: 524 Lef58EolKeepOut of 587 markers after the 1st iteration (486 M4 and 14 M5) at the lane pins' inner ends,,,,,587,,,,top_rtl_14.rst
 top-rtl-15,dmp_top,rtl (1409184),6_final (detailed route 0 violations at the 4th iteration; signoff FAIL only on slack: hold -1.055 ps at FF on one scan input; LVS passed; flat skew 112.8 ps and tap spread 22.3 ps at SS over the targets),4.4,0,-1.1,0,0,8050,,8.5,top_rtl_15.rst
 top-rtl-15-eco-hold-cells,dmp_top,rtl (a5ec6ad),6_4_eco_apply stopped: one HB1 delay cell inserted; the reroute kept 862 M1 and M2 spacing violations after 1.5 iterations (48 min); reverted,,,,,862,,,,top_rtl_15.rst
-top-rtl-16,dmp_top,rtl (fbc9a80),6_final (top-rtl-15 to fill; ECO with 7 clock-trim swaps and a slower launching register; signoff PASS (29 passed) after record was rewritten, the first run having failed only record against top-rtl-13c's figures; flat skew 92.1 ps and tap spread 13.6/15.5 ps; the top's own checks (flat timing, targets, scan shift) pass),4.0,0,1.2,0,0,8050,,8.5,top_rtl_16.rst
+top-rtl-16,dmp_top,rtl (fbc9a80),"6_final (top-rtl-15 to fill; ECO with 7 clock-trim swaps and a slower launching register; signoff PASS (29 passed) after record was rewritten, the first run having failed only record against top-rtl-13c's figures; flat skew 92.1 ps and tap spread 13.6/15.5 ps; the top's own checks (flat timing, targets, scan shift) pass)",4.0,0,1.2,0,0,8050,,8.5,top_rtl_16.rst
 make-signoff-1e5e1a6,both,rtl (fbc9a80 then 1e5e1a6),make signoff from an empty build: both levels rebuilt byte for byte as lane-rtl-17 and top-rtl-16 (GDS and SPEF equal but for timestamps); lane SIGNOFF PASS with the lock compared; stopped during the top sign-off at the landing,,,,,,,,,clean_rebuilds.rst
+make-signoff-4b891ac,both,rtl (4b891ac),"make signoff from an empty build in a clean clone, 07:09 to 12:20: both levels rebuilt byte for byte as lane-rtl-17 and top-rtl-16 (GDS and SPEF equal but for timestamps); SIGNOFF PASS lane (29 passed) and top (30 passed) with the lock compared; own checks passed; views built; release 1.0",4.0,0,1.2,0,0,8050,,8.5,clean_rebuilds.rst
+top-rtl-17,dmp_top,rtl (aff3202 on gpl-overflow),"6_final (top-rtl-16 to the grid; global placement stopped at overflow 0.15; ECO setup margin 3 ps; no clock-trim swap; hold buffers 9.1% of the top; sign-off from a worktree: 24 checks passed and none failed, stopped unfinished at the landing)",5.2,0,5.3,0,0,,,,top_gpl_overflow.rst

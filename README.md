@@ -8,7 +8,7 @@ The routed top level of `top-rtl-16`: the eight lanes in two rows about the spin
 
 ## Status
 
-Both levels are signed off and meet every target at this commit's flow. The lane, `lane-rtl-17`, has SIGNOFF PASS (`signoff run signoff/dmp_lane.toml`). The top, `top-rtl-16`, has SIGNOFF PASS with 29 checks passed (`signoff run signoff/dmp_top.toml`, run in a worktree, where the lock is not applicable; `signoff run --only lock` passes at both levels from this checkout). `top-rtl-16` is `top-rtl-15`'s database with the ECO of `fbc9a80`, built by `make dmp_top-final` on the lane views of `lane-rtl-17`. Its first sign-off failed only `record`, because `runs/signoff.csv` still held the figures of `top-rtl-13c`. After `--record` runs rewrote them, a second full run passed (`runs/top_rtl_16.rst`). The own checks of the top pass as well: flat timing in both modes at SS and FF, the targets, and scan shift. A `make signoff` from an empty `build/` was started on `fbc9a80`. It had rebuilt both levels byte for byte as `lane-rtl-17` and `top-rtl-16` (the GDS and SPEF files equal but for their timestamps) and the lane had passed its sign-off in it (SIGNOFF PASS, 29 passed, the lock compared) when this commit landed. It was stopped during the top's sign-off (`runs/clean_rebuilds.rst`). A clean run through to its end, and release 1.0, are still open. The figures below come from `top-rtl-16` and `lane-rtl-17` unless the last column names another run.
+Release 1.0 is commit `4b891ac` (tag `v1.0`). `make signoff` on a clean clone of that commit, into an empty `build/` (run `make-signoff-4b891ac`), rebuilt both levels byte for byte as `lane-rtl-17` and `top-rtl-16` (the GDS and SPEF files equal but for their timestamps), gave SIGNOFF PASS at both levels with the lock compared (the lane 29 checks passed, the top 30), passed every own check and built the hand-off views (`runs/clean_rebuilds.rst`). The figures below come from `top-rtl-16` and `lane-rtl-17`, that is from the release run's databases, unless the last column names another run. The commits after `4b891ac` change documents, run records and the timing correlation script, none of them an input of `make signoff`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -30,15 +30,15 @@ Both levels are signed off and meet every target at this commit's flow. The lane
 
 Closed since the last landing:
 
-- the top's hold miss at FF (-1.055 ps on `u_distribute.symbol_count[13]_reg/SI`). Its data cells had no slower twin left, so the ECO now gives such a path a slower launching register, kept only where setup and the register's own hold stay met. That path now has +9.7 ps in the flow's timing;
-- clock skew over both levels (112.8 to 92.1 ps at SS) and the tap spread (22.3 to 13.6 ps at SS, 19.9 to 15.5 ps at FF). One gated staging branch came 13 to 19 ps after every other, and the east half of the H-tree about 20 ps after the west. The ECO now trims the routed clk tree by threshold flavour, with no wire changed: seven swaps, on that branch's clock gate, a column buffer and five tap chain buffers (`runs/top_rtl_16.rst`);
-- the port budgets and the integration notes carry the figures of `top-rtl-16` and `lane-rtl-17`.
+- `make signoff` from an empty `build/` through to its end, and release 1.0 (above);
+- the timing correlation of the flow's final stage with sign-off, now on `top-rtl-16`. The script reproduces the final stage's figures in its flow mode and sign-off's with every factor switched. Register-to-register paths agree exactly, and the equalizer port paths read 2.39 ps of setup and 0.58 ps of hold better in the flow, because a session with both corners loaded picks one reference register for the port budgets where sign-off picks one at each corner (`runs/timing_correlation.rst`);
+- the cause of the spread at the end of the top's global placement: a late instability of the Nesterov iteration below an overflow of about 0.13, in which the spine's clusters dissolve into the filler cells. It repeats exactly at 4 and 8 threads (`runs/top_gpl_jump.rst`).
 
 Open:
 
-- `make signoff` from an empty `build/` through to its end, and release 1.0;
+- the flow changes that these two records propose, stopping the top's global placement at overflow 0.15 and raising the ECO's setup margin from 1 to 3 ps, are on the branch `gpl-overflow` and not in the release. A top built with them, `top-rtl-17`, kept the spine's clusters and needed no clock trim. Sign-off's timing reads setup +5.2 ps at SS and hold +5.3 ps at FF, and the top's hold buffers are 9.1% of its cell area. Its sign-off had passed 24 checks with none failed, but had not finished, when this landed, and its flat timing and target checks were not run (`runs/top_gpl_overflow.rst`);
 - the functional mode's case constants on `scan_en` and `scan_mode` have no proof or assertion behind them (`runs/constraints.rst`);
-- the placement of `top-rtl-15`, on which `top-rtl-16` rests, spread the spine's cells where `top-rtl-14b`'s were clustered, after a change to the lane abstract only. Global placement's last step jumped from 375,116 to 441,618 um of HPWL, and the cause was not found (`runs/top_rtl_15.rst`).
+- the east half of the H-tree arrives about 20 ps after the west half, because its route drops to M2 to M4 near the east half buffer (4.0 kOhm from the centre against 2.4 kOhm to the west). The ECO's clock trim makes up for it (`runs/top_rtl_16.rst`).
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
