@@ -323,6 +323,16 @@ port-budgets:
 	  LEVEL=dmp_top MODE=$$mode CORNER=$$corner $(STA) scripts/port_slack.tcl || status=1; \
 	done; done; exit $$status
 
+# a lane that must hold word_ for 1 ns after its clock must fail its inside hold check
+port-budgets-case:
+	@mkdir -p $(BUILD)
+	@if LEVEL=dmp_lane MODE=func CORNER=FF OUT=$(BUILD)/port_slack_case CASE=tests/cases/port_hold_figure_high.tcl \
+	    $(STA) scripts/port_slack.tcl > $(BUILD)/port_slack_case.log 2>&1; then \
+	  echo "port_slack passed a hold figure of 1 ns on word_"; exit 1; \
+	else \
+	  grep "^FAIL port_slack_dmp_lane_func_FF word_:" $(BUILD)/port_slack_case.log || { tail -5 $(BUILD)/port_slack_case.log; exit 1; }; \
+	fi
+
 flat-timing-case:
 	! MODE=func CORNER=SS OUT=$(BUILD)/flat_timing_case LANE_NETLIST=tests/cases/dmp_lane_ports_only.v $(STA) scripts/flat_timing.tcl
 
@@ -338,7 +348,7 @@ scan-shift-case:
 
 own-checks: xcheck check-targets-lane check-targets-case check-targets-hold-case scan-shift-lane scan-shift-case \
   check-floorplan-top check-floorplan-top-case check-targets-top flat-timing-case scan-shift-top check-htree-layers \
-  check-htree-layers-case flat-timing-eq-case port-budgets views-case views-sdc-case
+  check-htree-layers-case flat-timing-eq-case port-budgets port-budgets-case views-case views-sdc-case
 
 # hand-off views of both levels, in one folder, from the routed databases as they stand in $(BUILD). these
 # rules never rebuild a level, and a missing input fails them.

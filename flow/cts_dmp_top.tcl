@@ -1127,6 +1127,88 @@ proc low_pieces {net} {
   return $pieces
 }
 
+# the parts of a box {x0 y0 x1 y1} that lie outside every window, as boxes
+proc box_minus {box windows} {
+  if {![llength $windows]} {
+    return [list $box]
+  }
+  lassign $box x0 y0 x1 y1
+  set rest [lrange $windows 1 end]
+  lassign [lindex $windows 0] wx0 wy0 wx1 wy1
+  if {$wx0 >= $x1 || $wx1 <= $x0 || $wy0 >= $y1 || $wy1 <= $y0} {
+    return [box_minus $box $rest]
+  }
+  set parts {}
+  foreach part [list \
+      [list $x0 $y0 $wx0 $y1] [list $wx1 $y0 $x1 $y1] \
+      [list [expr {max($x0, $wx0)}] $y0 [expr {min($x1, $wx1)}] $wy0] \
+      [list [expr {max($x0, $wx0)}] $wy1 [expr {min($x1, $wx1)}] $y1]] {
+    lassign $part px0 py0 px1 py1
+    if {$px1 > $px0 && $py1 > $py0} {
+      lappend parts {*}[box_minus $part $rest]
+    }
+  }
+  return $parts
+}
+
+# obstructions on every routing layer below the tree's, under the H-tree nets' guides on the tree's
+# layers, but for a window of stack_reach_um about each pin of the clock path. on build21 the router
+# changed M6 tracks by two M5 jogs (0.32 and 0.13 um) away from any pin, where a jog on M7 was as
+# short; with the layers below closed there, the via stacks at the pins are the only way down. the
+# obstructions are removed once the clock path is routed.
+proc fence_below_tree {nets reach_um} {
+  global htree_layers
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set lowest [tcl::mathfunc::min {*}[lmap name $htree_layers {[$tech findLayer $name] getRoutingLevel}]]
+  set below {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] < $lowest} {
+      lappend below $layer
+    }
+  }
+  set windows {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set boxes {}
+  foreach net $nets {
+    if {![string match htree_* [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni $htree_layers} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach part [box_minus [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $windows] {
+        if {$part ni $boxes} {
+          lappend boxes $part
+        }
+      }
+    }
+  }
+  set obstructions {}
+  foreach box $boxes {
+    foreach layer $below {
+      lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  puts [format "fence below the tree: %d boxes on %s, %d pin windows" [llength $boxes] [join [lmap layer $below {$layer getName}] /] [llength $windows]]
+  return $obstructions
+}
+
 proc route_clock_fixed {report} {
   global clock_route_end_iteration
   set nets [clock_path_nets]
@@ -1136,7 +1218,11 @@ proc route_clock_fixed {report} {
       $net clearGuides
     }
   }
+  set fence [fence_below_tree $nets 0.5]
   detailed_route -droute_end_iter $clock_route_end_iteration -output_drc $report -verbose 1
+  foreach obstruction $fence {
+    odb::dbObstruction_destroy $obstruction
+  }
   if {[drt::detailed_route_num_drvs]} {
     error "the clock path's own routes have [drt::detailed_route_num_drvs] violations ($report)"
   }

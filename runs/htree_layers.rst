@@ -301,3 +301,59 @@ and neither is the routed tree's effect on timing. The tap arrivals above come f
 estimate. They were not taken on the routed and extracted tree, and the ECO's clock trim was not run on
 them. The global route stage's change is tested only in the probe above. The probe on ``top-rtl-16``
 above was routed without the rule.
+
+Fence below the tree (build21 probe)
+------------------------------------
+
+``build21``'s tree stage (commit ``e0e3f7a``, from an empty build) routed the clock path on M6 and M7
+but for two track changes made on M5 away from any pin, where a jog on M7 was as short:
+
+.. code-block:: text
+
+   FAIL htree_level_1: 0.45 um off M6/M7 outside the pins' via stacks, longest 0.32 um on M5 at (134.56, 165.33) to (134.56, 165.65) um
+   FAIL htree_level_2_0: 0.26 um off M6/M7 outside the pins' via stacks, longest 0.13 um on M5 at (62.75, 152.78) to (62.75, 152.91) um
+
+``route_clock_fixed`` now closes the layers below the tree's (M2 to M5) under the ``htree_*`` nets'
+M6 and M7 guides while it routes the clock path, with a window of the check's 0.5 um about each pin of
+the clock path left open, and removes the obstructions afterwards (``fence_below_tree`` in
+``flow/cts_dmp_top.tcl``). The via stacks at the pins are then the router's only way down.
+
+The probe destroyed the 26 clock-path wires of ``build21``'s ``5_2_cts.odb`` and ran the new
+``route_clock_fixed`` on it (6 threads): 67 fenced boxes on M2 to M5, 63 pin windows, no violation
+after the clock path's detailed route.
+
+A fault in the check
+--------------------
+
+The check's loop over a net's pieces used the global name ``piece``, which is also the name of the
+piece-length limit, so the limit compared a number with a list as strings and never held: the check
+read only the reach from a pin. The limit now has a name of its own (``piece_limit``). A piece that
+joins the stacks of two of the net's pins counts as theirs when both its ends lie within their reach
+and it is no longer than two stack pieces (1 um). The probe's only such piece joins
+``local_root_3``'s input to ``htree_column_3``'s output, 0.32 um apart, by 0.54 um of M3.
+
+.. list-table:: the corrected check
+   :header-rows: 1
+
+   * - database
+     - result
+   * - ``build21``'s ``5_2_cts.odb``
+     - FAIL, 3 nets: the two M5 jogs above and 0.58 um of M2 on ``htree_level_3_2`` at (301.51, 156.82)
+       to (302.08, 156.82) um, which the old check passed
+   * - the fenced probe
+     - PASS, 17 nets
+   * - the fenced probe with ``tests/cases/htree_wire_on_m4.tcl``
+     - FAIL, ``htree_level_1``, 20.00 um on M4
+
+The probe's wire by layer (um):
+
+.. code-block:: text
+
+   htree_level_1     M3 0.17  M4 0.56  M5 0.14  M6 243.22  M7 11.65
+   htree_level_2_0   M3 0.08  M4 0.46  M5 0.01  M6 121.44  M7  0.00
+   htree_level_2_1   M3 0.08  M4 0.34  M5 0.01  M6 121.49  M7  0.00
+   htree_level_3_3   M2 0.32  M3 0.60  M4 0.02  M5 0.08  M6 0.11  M7 37.50
+   htree_trunk_low   M3 0.61  M4 0.13  M5 0.05  M6 0.19  M7 75.84
+
+The case for the piece-length limit is the third net of ``build21`` above; no case file was written for
+it.

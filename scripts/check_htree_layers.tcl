@@ -17,7 +17,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 }
 
 set reach [expr {round($stack_reach_um * $dbu)}]
-set piece [expr {round($stack_piece_um * $dbu)}]
+set piece_limit [expr {round($stack_piece_um * $dbu)}]
 set lowest [tcl::mathfunc::min {*}[lmap name $htree_layers {[$tech findLayer $name] getRoutingLevel}]]
 set routing_layers {}
 foreach layer [$tech getLayers] {
@@ -80,15 +80,31 @@ proc pin_boxes {net} {
   return $boxes
 }
 
+proc near {x y box} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x >= $bx0 - $::reach && $x <= $bx1 + $::reach && $y >= $by0 - $::reach && $y <= $by1 + $::reach}]
+}
+# a piece is in a pin's via stack when it lies within the reach of that pin's shape and is no longer
+# than stack_piece_um. a piece that joins the stacks of two of the net's pins, both its ends within
+# their reach and no longer than two stack pieces, counts as theirs too: the probe of the fenced tree
+# route on build21 joined local_root_3's input to htree_column_3's output, 0.32 um apart, by 0.54 um
+# of M3.
 proc in_stack {piece boxes} {
   lassign $piece kind layer x0 y0 x1 y1 length
-  if {$length > $::piece} {
-    return 0
+  if {$length <= $::piece_limit} {
+    foreach box $boxes {
+      if {[near $x0 $y0 $box] && [near $x1 $y1 $box]} {
+        return 1
+      }
+    }
   }
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 >= $bx0 - $::reach && $x1 <= $bx1 + $::reach && $y0 >= $by0 - $::reach && $y1 <= $by1 + $::reach} {
-      return 1
+  if {$length <= 2 * $::piece_limit} {
+    foreach first $boxes {
+      foreach second $boxes {
+        if {$first ne $second && [near $x0 $y0 $first] && [near $x1 $y1 $second]} {
+          return 1
+        }
+      }
     }
   }
   return 0

@@ -98,6 +98,11 @@ if {$level eq "dmp_lane"} {
 set ::clock_tree_built 1
 source constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
+# a case that changes the constraints, to see the check fail
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "applying $::env(CASE)"
+  source $::env(CASE)
+}
 
 # outside budgets as the constraints hold them, per port and clock, and the hold figures: the time
 # before the mean arrival from which an input may change, or after it until which an output holds,
