@@ -305,6 +305,12 @@ check-htree-layers-case:
 	else \
 	  grep "FAIL htree_level_1" $(BUILD)/htree_layers_case.log || { tail -5 $(BUILD)/htree_layers_case.log; exit 1; }; \
 	fi
+	@if CASE=tests/cases/htree_piece_beyond_pin.tcl DB=$(BUILD)/dmp_top/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_htree_layers.tcl \
+	    > $(BUILD)/htree_layers_case_piece.log 2>&1; then \
+	  echo "check_htree_layers passed a 0.9-um piece across a pin"; exit 1; \
+	else \
+	  grep "FAIL htree_level_3_2" $(BUILD)/htree_layers_case_piece.log || { tail -5 $(BUILD)/htree_layers_case_piece.log; exit 1; }; \
+	fi
 
 flat-timing:
 	status=0; for mode in func shift; do for corner in SS FF; do MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; done; done; exit $$status

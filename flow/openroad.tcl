@@ -58,6 +58,10 @@ proc read_constraints {mode} {
     # rst_n on top-rtl-18, which the flow had not timed)
     if {[llength [get_ports -quiet scan_mode]]} {
       unset_case_analysis [get_ports scan_mode]
+      # scan_mode's own changes are not timed: it changes only with both clocks stopped (the interface's
+      # Test controls), and sign-off holds it constant in both modes. timed, its path to the ring reset
+      # registers read -390.2 ps at the tree stage of build22, the worst path in its report.
+      set_false_path -from [get_ports scan_mode]
     }
   }
 

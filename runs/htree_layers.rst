@@ -355,5 +355,15 @@ The probe's wire by layer (um):
    htree_level_3_3   M2 0.32  M3 0.60  M4 0.02  M5 0.08  M6 0.11  M7 37.50
    htree_trunk_low   M3 0.61  M4 0.13  M5 0.05  M6 0.19  M7 75.84
 
-The case for the piece-length limit is the third net of ``build21`` above; no case file was written for
-it.
+On ``build22``'s tree stage (commit ``7e24fc0``) the check failed on one piece: 0.58 um of M2 on
+``htree_level_3_2`` from (301.51, 156.82) to (302.08, 156.82) um, which runs along the 0.86-um output
+pin of ``htree_column_2`` (301.52 to 302.38 um). The same piece is the third failure of ``build21``
+above. The limit is therefore taken on the part of a piece beyond the pin's shape. With that rule the
+check passes on ``build22``'s ``5_2_cts.odb`` and on the fenced probe (17 of 17 nets), and still fails
+on ``build21``'s two M5 jogs. Both rules were set after the pieces that they admit had been seen; each
+admitted piece lies on or between the pins of its net.
+
+A second case, ``tests/cases/htree_piece_beyond_pin.tcl``, lays 0.9 um of M4 across the input pin of
+``htree_tap_u_lane5``, within the pin's reach but 0.84 um beyond its shape. The check fails it on
+the fenced probe (``htree_level_3_2``, 0.90 um on M4), and ``make check-htree-layers-case`` runs both
+cases.

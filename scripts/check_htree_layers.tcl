@@ -84,18 +84,28 @@ proc near {x y box} {
   lassign $box bx0 by0 bx1 by1
   return [expr {$x >= $bx0 - $::reach && $x <= $bx1 + $::reach && $y >= $by0 - $::reach && $y <= $by1 + $::reach}]
 }
-# a piece is in a pin's via stack when it lies within the reach of that pin's shape and is no longer
-# than stack_piece_um. a piece that joins the stacks of two of the net's pins, both its ends within
-# their reach and no longer than two stack pieces, counts as theirs too: the probe of the fenced tree
-# route on build21 joined local_root_3's input to htree_column_3's output, 0.32 um apart, by 0.54 um
-# of M3.
+# the length of a piece that lies beyond a pin's shape
+proc beyond {piece box} {
+  lassign $piece kind layer x0 y0 x1 y1 length
+  lassign $box bx0 by0 bx1 by1
+  set over_x [expr {max(0, min($x1, $bx1) - max($x0, $bx0))}]
+  set over_y [expr {max(0, min($y1, $by1) - max($y0, $by0))}]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    return [expr {$over_y > 0 || ($y0 >= $by0 && $y0 <= $by1) ? $length - $over_x : $length}]
+  }
+  return [expr {$over_x > 0 || ($x0 >= $bx0 && $x0 <= $bx1) ? $length - $over_y : $length}]
+}
+# a piece is in a pin's via stack when it lies within the reach of that pin's shape and runs no more
+# than stack_piece_um beyond that shape: build22's tree stage ran 0.58 um of M2 along the 0.86-um
+# output pin of htree_column_2. a piece that joins the stacks of two of the net's pins, both its ends
+# within their reach and no longer than two stack pieces, counts as theirs too: the probe of the fenced
+# tree route on build21 joined local_root_3's input to htree_column_3's output, 0.32 um apart, by
+# 0.54 um of M3.
 proc in_stack {piece boxes} {
   lassign $piece kind layer x0 y0 x1 y1 length
-  if {$length <= $::piece_limit} {
-    foreach box $boxes {
-      if {[near $x0 $y0 $box] && [near $x1 $y1 $box]} {
-        return 1
-      }
+  foreach box $boxes {
+    if {[near $x0 $y0 $box] && [near $x1 $y1 $box] && [beyond $piece $box] <= $::piece_limit} {
+      return 1
     }
   }
   if {$length <= 2 * $::piece_limit} {
