@@ -185,8 +185,8 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
    * - F7
      - The H-tree left M6 and M7 for up to 66 um near the east half buffer, and seven trim swaps made up the 20 ps it cost.
      - moderate
-     - The clock path is routed alone after the tree stage and fixed on M6 and M7 at double spacing, and the global route stage sets the fixed wires aside around its antenna check. A rerun of ``top-rtl-19``'s tree stage and its global route pass the layer check. Open: ``build21``'s tree stage fails it on two M5 jogs of 0.32 and 0.13 um, and no top has been routed in full with it (``runs/htree_layers.rst``, ``runs/top_rtl_18.rst``).
-     - ``make check-htree-layers`` and its case
+     - The clock path is routed alone after the tree stage and fixed on M6 and M7 at double spacing, with the layers below fenced under the tree's guides while it routes, and the global route stage sets the fixed wires aside around its antenna check. ``build21``'s two M5 jogs are gone in a probe, and the tree stages of ``build22`` and ``build22p`` pass the layer check (``runs/htree_layers.rst``, ``runs/build22.rst``). Open: a full route and sign-off of a top of the final commit.
+     - ``make check-htree-layers`` and its two cases
    * - F8
      - Outside hold at the lanes' output groups was short of the budget by up to 45.1 ps, and two ring hops ran from the earliest lane clocks to the latest.
      - serious
@@ -202,3 +202,18 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
      - minor
      - The conditions in :doc:`interface` (Test controls) and the chip's part in :doc:`integration`. The bench is locked, so the assertion is open.
      - ``runs/constraints.rst``
+   * - F11
+     - The routed-layer check of the H-tree never applied its piece-length limit: its loop variable had the limit's name, so the limit compared a number with a list as strings. It read only the distance from a pin.
+     - moderate
+     - The limit has a name of its own and is taken on the wire beyond the pin's shape; a piece joining two of the net's pins counts as their stacks'. Both rules were set after the pieces that they admit had been seen, and each such piece lies on or between its net's pins.
+     - ``make check-htree-layers-case`` (``tests/cases/htree_piece_beyond_pin.tcl``)
+   * - F12
+     - The flow's ``func`` session, which leaves ``scan_mode`` free so that the reset bypass paths get hold repair, also timed ``scan_mode``'s own changes: -390.2 ps at ``build22``'s tree stage, an unfixable violation in every repair.
+     - moderate
+     - A false path from ``scan_mode`` in the flow's session alone, since the interface lets it change only with both clocks stopped and sign-off holds it constant. Not yet built.
+     - ``runs/build22.rst``
+   * - F13
+     - ``build22``'s global route stage stopped: after the first round's hold repair the incremental router could not restore 1,001 nets from their guides, ended congested, and the full route that the stage falls back to crashed in the router.
+     - serious
+     - None yet: the perturbed ``build22p`` of the same commit passed the stage. Open.
+     - ``runs/build22.rst``

@@ -244,6 +244,13 @@ equivalence compares the netlists with ``scan_en`` at 0. The bench is locked at 
 assertion that ``scan_en`` stays low in functional operation, and ``scan_mode`` stable while a clock
 runs, is listed in the verification plan, section Open for a later release.
 
+The flow's own ``func`` session (``read_constraints`` in ``flow/openroad.tcl``) leaves ``scan_en`` and
+``scan_mode`` free, so that the shift paths and the reset bypass paths get the flow's hold repair. Since
+``13ae05c`` it also sets a false path from ``scan_mode`` there, on the condition above: its own changes
+meet no running clock, and sign-off, holding it constant, times them in no mode. Without it the flow
+timed them at the main period, -390.2 ps at ``build22``'s tree stage (``runs/build22.rst``). The false
+path is in the flow's session only, and in neither the project's SDC nor the hand-off.
+
 The script lists for each endpoint only the clocks of its worst path. For the four reset registers under
 lines 23 and 26 that path starts at ``scan_mode``, and the reset pins' own paths to them are read from the
 RTL (``dmp_reset_sync``).
