@@ -185,7 +185,7 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
    * - F7
      - The H-tree left M6 and M7 for up to 66 um near the east half buffer, and seven trim swaps made up the 20 ps it cost.
      - moderate
-     - The clock path is routed alone after the tree stage and fixed on M6 and M7 at double spacing, with the layers below fenced under the tree's guides while it routes, and the global route stage sets the fixed wires aside around its antenna check. ``build21``'s two M5 jogs are gone in a probe, and the tree stages of ``build22`` and ``build22p`` pass the layer check (``runs/htree_layers.rst``, ``runs/build22.rst``). Open: a full route and sign-off of a top of the final commit.
+     - The clock path is routed alone after the tree stage and fixed on M6 and M7 at double spacing, with the layers below fenced under the tree's guides while it routes, and the global route stage sets the fixed wires aside around its antenna check. ``build21``'s two M5 jogs are gone in a probe, the tree stages of ``build22``, ``build22p`` and ``build23`` pass the layer check, and so does ``build22p``'s full detailed route (``runs/htree_layers.rst``, ``runs/build22.rst``). Open: on ``build22p`` the clock path's own route took up to 81.5 um of detours on M7, unevenly, and the taps were 33.0 ps apart at SS and 28.9 ps at FF before the ECO's trim, over the 20-ps target; the tree stage measures them only before that route.
      - ``make check-htree-layers`` and its two cases
    * - F8
      - Outside hold at the lanes' output groups was short of the budget by up to 45.1 ps, and two ring hops ran from the earliest lane clocks to the latest.

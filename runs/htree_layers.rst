@@ -295,8 +295,8 @@ check above passes with the same lengths, the tree's 25 cells unchanged.
 Not run
 -------
 
-The full detailed route around the fixed tree has not been run, so neither has the check on a routed
-top, a ``6_2_route.odb`` or later. Whether the other nets route cleanly around the tree is not shown,
+At the time of this section the full detailed route around the fixed tree had not been run, so neither
+had the check on a routed top (``build22p`` has since run both; see the last section). Whether the other nets route cleanly around the tree is not shown,
 and neither is the routed tree's effect on timing. The tap arrivals above come from placement's wire
 estimate. They were not taken on the routed and extracted tree, and the ECO's clock trim was not run on
 them. The global route stage's change is tested only in the probe above. The probe on ``top-rtl-16``
@@ -367,3 +367,13 @@ A second case, ``tests/cases/htree_piece_beyond_pin.tcl``, lays 0.9 um of M4 acr
 ``htree_tap_u_lane5``, within the pin's reach but 0.84 um beyond its shape. The check fails it on
 the fenced probe (``htree_level_3_2``, 0.90 um on M4), and ``make check-htree-layers-case`` runs both
 cases.
+
+The first full route (build22p)
+-------------------------------
+
+``build22p`` (commit ``7e24fc0``, 21 initial placement rounds) routed the whole top around the fixed
+tree: 8 iterations to no violation, and the check passes on its ``6_2_route.odb`` with the tree's wires
+as fixed. The tree was not balanced, though: its clock route had cleared its first 33 violations by
+runs on M7 (81.5 um on ``htree_level_1``, 50.6 um on ``htree_level_2_0``, 1.9 um on
+``htree_level_2_1``), and the ECO read the taps 33.0 ps apart at SS and 28.9 ps at FF before its trim.
+The figures and the open items are in ``runs/build22.rst``.

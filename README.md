@@ -10,20 +10,24 @@ The routed top level of `top-rtl-16` (release 1.0): the eight lanes in two rows 
 
 Release 1.0 is commit `4b891ac` (tag `v1.0`), and the figures below are its own. `make signoff` on a clean clone of that commit, into an empty `build/` (run `make-signoff-4b891ac`), rebuilt both levels as `lane-rtl-17` and `top-rtl-16`, gave SIGNOFF PASS at both levels with the lock compared, passed every own check and built the hand-off views (`runs/clean_rebuilds.rst`). That rebuild was byte for byte on this machine, from one build path. The same inputs rebuilt on a second machine gave another lane from its clock-tree stage on and a top that failed sign-off's `record` and flat setup (`runs/rebuild_difference.rst`).
 
-Release 1.1 is in progress, and main is ahead of every built database. Main now has:
+Release 1.1 is in progress. No build of main's head has been signed off, and the figures in the table below are release 1.0's. Main now has:
 
 - every scan pin on the south edge, with the chain ports' setup dropped in `func` and its proof (`runs/constraints.rst`), and a floorplan check of the top with two failing cases;
 - the cause of the different rebuild removed: the flow mirrors cells by its own proc in an order set by the design, in place of `optimize_mirroring`, which took nets in the order of their addresses;
-- a stronger brake on the top's global placement, which kept the spine's clusters to the default overflow in every probe, also from a perturbed start. The first build with it still diverged near the end, and gpl reverted it to iteration 360 with the clusters kept, so the cause is not yet removed (`runs/top_gpl_brake.rst`);
+- a stronger brake on the top's global placement (`runs/top_gpl_brake.rst`). Below an overflow of about 0.11 the placement can still diverge; gpl then reverts to its snapshot a few rounds earlier. Over three builds of this session the end lay between overflow 0.100 and 0.142, with HPWL within 0.4% (`runs/build22.rst`; the placements were compared by HPWL only, not drawn);
 - margins of 10 ps of setup and 4 ps of hold aimed at by the flow on the equalizer inputs, and a flat timing check of 6 and 2 ps (`runs/ingress_capture.rst`);
-- the H-tree routed alone after the tree stage and fixed on M6 and M7, with a routed-layer check (`runs/htree_layers.rst`);
-- hold figures for the lane's output groups, checked on both sides (`doc/port_budgets.rst`), and a ring clock balanced across the lanes (`runs/ring_clock_tree.rst`);
+- the H-tree routed alone after the tree stage, with the layers below fenced under its guides, and fixed on M6 and M7, with a routed-layer check and two failing cases (`runs/htree_layers.rst`);
+- hold figures for the lane's output groups, checked on both sides with a failing case (`doc/port_budgets.rst`), and a ring clock balanced across the lanes (`runs/ring_clock_tree.rst`);
 - hold buffers of every kind counted, each level held to 10% alone;
 - resolved hand-off SDCs, read stand-alone against the project's worst slacks, and shift-mode Liberty views;
 - the supply feed stated as the chip's requirement, with sign-off's IR check at sparser feeds (`runs/top_ir_feed.rst`);
-- the conditions behind the case constants on `scan_en` and `scan_mode` (`doc/interface.rst`, Test controls).
+- the conditions behind the case constants on `scan_en` and `scan_mode` (`doc/interface.rst`, Test controls), and a false path from `scan_mode` in the flow's own session, on the same condition.
 
-The builds so far (`runs/top_rtl_18.rst`) each tried part of this. `top-rtl-18` has the south scan pins and passes the floorplan check, with the top's hold buffers at 8.8% alone and no clock trim, but misses flat setup on the equalizer inputs by 2.3 ps, and its sign-off passed 26 checks (DRC, LVS and IR among them) and failed three: the chain inputs as crossings and a hold miss in shift, both since fixed in the configuration and the flow, and the record against release 1.0. `lane-rtl-18`, the lane with its hold figures, passed its own sign-off. No build of main's head has reached routing.
+The builds of this session (`runs/build22.rst`; the earlier builds toward release 1.1 are in `runs/top_rtl_18.rst`):
+
+- `build22` (commit `7e24fc0`): the lane came out as `lane-rtl-18` byte for byte and passed its sign-off with the lock compared (29 passed). The top's tree stage passed the H-tree layer check, with taps 0.8/0.7 ps and `ring_clk` 1.1/1.0 ps apart at placement's estimates. Its global route stage stopped: the incremental router failed after the first round's hold repair, and the stage's fallback crashed (open, design review F13).
+- `build22p`: the same commit's top with 21 rounds of initial placement, the first top routed in full around the fixed tree: global route with no overflow, detailed route to no violation in 8 iterations, and the H-tree layer check passing on the routed database. But the routed tree was unbalanced by M7 detours in the clock path's own route: the taps lay 33.0 ps apart at SS and 28.9 ps at FF before the ECO's trim, over the 20-ps target, and 6.9 / 14.3 ps after five swaps. The flow's final report misses the equalizer margins that it aims at (setup -24.6 ps at SS, hold -12.5 ps at FF), with hold buffers at 8.7% of the top alone. It has not been signed off.
+- `build23` (commit `13ae05c`, main's flow as it stands): the lane again byte for byte as `lane-rtl-18`; the top's global route stage passed with no overflow, setup +10.1 ps at SS and hold +8.1 ps at FF on the global routes, hold buffers 8.6% of the top alone, and the tree stage's layer check passes. It was stopped in detailed routing, which could not end before this landing.
 
 | target | specification | release 1.0 | source |
 |---|---|---|---|
@@ -52,8 +56,12 @@ The rows marked missed are targets that release 1.0 was found to miss after it w
 
 Open:
 
-- a build of main's head through sign-off, flat timing and every own check, then a perturbed build of it within 2% of its record, and a clean `make signoff` for release 1.1;
-- the full detailed route around the fixed H-tree has not been run, and the first build of the whole change (`build21`) left two short M5 jogs in the tree's own route, which the layer check fails. The ring tree is balanced only at placement estimates (1.1 ps on `build21`). On `top-rtl-18`, built before it, `make port-budgets` passes the new output hold figures at the top and fails the ring groups (-20.6 ps at FF);
+- a top of main's head through detailed route, sign-off, flat timing and every own check, then a clean `make signoff` for release 1.1, with the perturbed build's record within 2% of it;
+- the global route stage can stop a build: on `build22` the incremental router could not restore 1,001 nets after the first round's hold repair, and both the stage's fallback (a full route) and a probe with `-allow_congestion` then stopped in the tools (`runs/build22.rst`);
+- placement below an overflow of about 0.11 still diverges at times; gpl's revert keeps the outcome within 0.4% of HPWL in the three builds so far;
+- the H-tree's own route can take uneven detours on M7, and the tree stage measures the taps only before it: 33.0 / 28.9 ps before trim on `build22p`;
+- the equalizer inputs: on `build22p` the capture registers' clock arrived 66 ps before the reference register at SS and 57 ps after it at FF, and the flow missed both of its margins there;
+- the ring tree is balanced only at placement estimates; it is not routed as a fixed path;
 - the func-mode assertion that `scan_en` stays low is open for a later release, since the bench is locked (`doc/verification.rst`);
 - a customary flip-chip pitch of 100 um or more misses the top's 2%, and no M8 or M9 change closes it (`runs/top_ir_feed.rst`);
 - the lane's SRAM clock wire rule (`flow/cts_dmp_lane.tcl`) is given in the form that `create_ndr` refuses, so it is not applied.
