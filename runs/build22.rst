@@ -187,3 +187,32 @@ clock arrives at 394.7 ps against 460.8 ps at the reference register; at FF on t
 at 303.7 ps against 246.8 ps. The capture registers' clock thus sits far from the reference, and the
 window that the two margins leave is not met. This is the open part of item 1's ingress capture. The
 ECO's hold swaps at the input buffers traded setup for hold there.
+
+Sign-off's slack and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dmp_top.toml --only parasitics,slack --out build/signoff/top_slack -j 8``, from a
+folder under the project's root, on ``build22p`` with ``build22``'s lane sign-off files; the rest of
+sign-off was not run before the landing:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 301 s
+   FAIL  slack        28 of 30 items passed, 302 s
+         fail hold/func/FF: -0.007084 ns (at least 0), eq_i[6] to u_ingress.capture[6]_reg/D; 114 of 21053 endpoints miss, by 0.3216 ns in all
+         fail hold/shift/FF: -0.007084 ns (at least 0), eq_i[6] to u_ingress.capture[6]_reg/D; 114 of 31295 endpoints miss, by 0.3216 ns in all
+
+``scripts/flat_timing.tcl`` in mode ``func`` on the same top netlist and SPEF with the lane's sign-off
+views:
+
+.. code-block:: text
+
+   FAIL flat_setup_func_SS: WNS -14.7 ps, TNS -289.5 ps, extracted parasitics
+   FAIL flat_equalizer_func_SS: setup slack -14.7 ps, eq_sinr[58] to u_ingress.capture[250]_reg/D, margin 6.0 ps
+   PASS flat_hold_func_FF: WNS 0.2 ps, TNS 0.0 ps
+   FAIL flat_equalizer_func_FF: hold slack 0.2 ps, eq_i[6] to u_ingress.capture[6]_reg/D, margin 2.0 ps
+   PASS flat_setup_func_FF: WNS 123.2 ps         PASS flat_hold_func_SS: WNS 11.0 ps
+
+So the perturbed top of ``7e24fc0`` fails at the equalizer inputs both in sign-off (hold at FF, with
+sign-off's top-only reference register) and flat (setup at SS). Every other slack item of sign-off
+passed. Shift mode was not run in flat timing.

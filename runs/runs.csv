@@ -59,4 +59,4 @@ lane-rtl-18,dmp_lane,rtl (2890ccb),"6_final with the hold figures (word_ 60 ps, 
 build21,both,rtl (e0e3f7a),"6_1_global_route from an empty build: lane byte for byte as lane-rtl-18; top placement diverged and was reverted by gpl to iteration 360 (overflow 0.130); ring clock 1.1/1.0 ps and taps 0.8/0.7 ps at estimates; H-tree layer check fails on two M5 jogs; global route 557,115 um, no overflow, no antenna violation; hold buffers 8.8%; setup and hold with the equalizer margins",10.2,0,6.5,0,,,,,top_rtl_18.rst
 build22,both,rtl (7e24fc0),"lane from an empty build, byte for byte as lane-rtl-18, SIGNOFF PASS with the lock compared (29 passed); top: gpl finished at iteration 375 (overflow 0.100, HPWL 376,483 um); tree stage with the fenced clock route, layer check PASS by 13ae05c's rule; global route stage stopped (incremental route failed after round 1's hold repair, GRT-0304 on 1,001 nets, then the fallback crashed)",,,,,,,,,build22.rst
 build23,both,rtl (13ae05c),"lane byte for byte as build22's; top: gpl reverted to iteration 354 (overflow 0.142); tree stage setup -5.5 ps (placement estimate), layer check PASS; global route no overflow, 557,472 um, setup +10.1 ps, hold +8.1 ps, hold buffers 8.6% of the top; stopped in detailed route after iteration 0 (20,439 violations)",10.1,0,8.1,0,,,,,build22.rst
-build22p,dmp_top,rtl (7e24fc0),"6_final on build22's lane with 21 initial placement rounds: gpl diverged and was reverted to iteration 356 (overflow 0.137); global route no overflow, hold buffers 8.7%; detailed route 8 iterations 20,506 to 0 in 2 h 59 min; H-tree layer check PASS on 6_2_route.odb; taps 33.0/28.9 ps before the ECO's trim, 6.9/14.3 ps after five swaps; flow final: equalizer inputs -24.6 ps setup at SS and -12.5 ps hold at FF against the flow's margins, scan_mode paths -247.8 ps (not timed by sign-off); not signed off",-247.8,-2124.0,-12.5,0,0,,,,build22.rst
+build22p,dmp_top,rtl (7e24fc0),"6_final on build22's lane with 21 initial placement rounds: gpl diverged and was reverted to iteration 356 (overflow 0.137); global route no overflow, hold buffers 8.7%; detailed route 8 iterations 20,506 to 0 in 2 h 59 min; H-tree layer check PASS on 6_2_route.odb; taps 33.0/28.9 ps before the ECO's trim, 6.9/14.3 ps after five swaps; flow final: equalizer inputs -24.6 ps setup at SS and -12.5 ps hold at FF against the flow's margins, scan_mode paths -247.8 ps (not timed by sign-off); signoff --only parasitics,slack FAIL: hold -7.1 ps at FF at eq_i[6] (114 endpoints); flat setup -14.7 ps at SS at eq_sinr[58], flat hold +0.2 ps at FF",-14.7,-289.5,-7.1,0,0,,,,build22.rst

@@ -26,7 +26,7 @@ Release 1.1 is in progress. No build of main's head has been signed off, and the
 The builds of this session (`runs/build22.rst`; the earlier builds toward release 1.1 are in `runs/top_rtl_18.rst`):
 
 - `build22` (commit `7e24fc0`): the lane came out as `lane-rtl-18` byte for byte and passed its sign-off with the lock compared (29 passed). The top's tree stage passed the H-tree layer check, with taps 0.8/0.7 ps and `ring_clk` 1.1/1.0 ps apart at placement's estimates. Its global route stage stopped: the incremental router failed after the first round's hold repair, and the stage's fallback crashed (open, design review F13).
-- `build22p`: the same commit's top with 21 rounds of initial placement, the first top routed in full around the fixed tree: global route with no overflow, detailed route to no violation in 8 iterations, and the H-tree layer check passing on the routed database. But the routed tree was unbalanced by M7 detours in the clock path's own route: the taps lay 33.0 ps apart at SS and 28.9 ps at FF before the ECO's trim, over the 20-ps target, and 6.9 / 14.3 ps after five swaps. The flow's final report misses the equalizer margins that it aims at (setup -24.6 ps at SS, hold -12.5 ps at FF), with hold buffers at 8.7% of the top alone. It has not been signed off.
+- `build22p`: the same commit's top with 21 rounds of initial placement, the first top routed in full around the fixed tree: global route with no overflow, detailed route to no violation in 8 iterations, and the H-tree layer check passing on the routed database. But the routed tree was unbalanced by M7 detours in the clock path's own route: the taps lay 33.0 ps apart at SS and 28.9 ps at FF before the ECO's trim, over the 20-ps target, and 6.9 / 14.3 ps after five swaps. The flow's final report misses the equalizer margins that it aims at (setup -24.6 ps at SS, hold -12.5 ps at FF), with hold buffers at 8.7% of the top alone. Sign-off's slack check alone was run on it and failed hold at FF by 7.1 ps at `eq_i[6]` (114 endpoints, all else passing), and flat timing failed setup at SS by 14.7 ps at `eq_sinr[58]`; the rest of sign-off was not run.
 - `build23` (commit `13ae05c`, main's flow as it stands): the lane again byte for byte as `lane-rtl-18`; the top's global route stage passed with no overflow, setup +10.1 ps at SS and hold +8.1 ps at FF on the global routes, hold buffers 8.6% of the top alone, and the tree stage's layer check passes. It was stopped in detailed routing, which could not end before this landing.
 
 | target | specification | release 1.0 | source |
