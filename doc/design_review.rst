@@ -165,7 +165,7 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
    * - F3
      - The equalizer inputs met flat setup by 1.6 ps on ``top-rtl-16`` and missed it by 4.0 ps on the rebuild. The margin was no larger than the spread between builds.
      - serious
-     - The flow aims at 10 ps of setup and 4 ps of hold on these ports, counted from the mean over both levels, and flat timing holds them to 6 and 2 ps (Equalizer input capture in :doc:`specification`). Open: no top has been built with it.
+     - The flow aims at 10 ps of setup and 4 ps of hold on these ports, counted from the mean over both levels, and flat timing holds them to 6 and 2 ps (Equalizer input capture in :doc:`specification`). Open: the first top built with it (``build22p``, perturbed) misses: flat setup -14.7 ps at SS, sign-off hold -7.1 ps at FF, the capture registers' clock far from the reference register (``runs/build22.rst``).
      - ``make flat-timing`` (``flat_equalizer``), ``make flat-timing-eq-case``
    * - F4
      - ``scan_in`` lay on the west edge and ``scan_out`` on the east, where the test wiring of the chip cannot reach them from the south.
