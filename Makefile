@@ -283,14 +283,14 @@ check-targets-top: flat-timing
 check-targets-case:
 	! LIMITS=tests/cases/targets_tight.tcl LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_targets.tcl
 
-# one endpoint hold buffer added to the lane in memory must be counted and fail its limit
+# an endpoint hold buffer and an ECO delay cell added to the lane in memory must both be counted and fail the limit
 check-targets-hold-case:
 	@mkdir -p $(BUILD)
 	@CASE=tests/cases/hold_endpoint_buffer.tcl LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_targets.tcl \
 	  > $(BUILD)/check_targets_hold_case.log 2>&1; \
 	grep "^case:\|hold_buffers" $(BUILD)/check_targets_hold_case.log; \
-	if ! grep -q "^FAIL hold_buffers:.* 1 endpoint" $(BUILD)/check_targets_hold_case.log; then \
-	  echo "check_targets missed the endpoint hold buffer"; exit 1; fi
+	if ! grep -q "^FAIL hold_buffers:.* 1 endpoint, 1 ECO" $(BUILD)/check_targets_hold_case.log; then \
+	  echo "check_targets missed a hold cell of the case"; exit 1; fi
 
 # the H-tree's routed wire, on M6 and M7 outside the via stacks at its pins
 check-htree-layers:

@@ -264,13 +264,16 @@ check                               bad input                             what i
                                     ``SETTINGS``                          another edge than the target``
 ``check_floorplan.tcl``, top        ``scan_in_on_west_edge.tcl`` as       ``FAIL pin_sides: 1 pins off their target edge
                                     ``CASE``                              {scan_in[0] (west)}``
-``check_targets.tcl``, lane         ``hold_endpoint_buffer.tcl`` as       ``FAIL hold_buffers`` with 2,278 buffers, 1 endpoint,
-                                    ``CASE``                              against a limit half that buffer above the 2,277
+``check_targets.tcl``, lane         ``hold_endpoint_buffer.tcl`` as       ``FAIL hold_buffers: 8.5% of cell area, dmp_lane alone,
+                                    ``CASE``                              2435 hold buffers (2433 from hold repair, 1 endpoint,
+                                                                          1 ECO), 177.5 um2 of 2095.9 um2, limit 8.4672%``
 ==================================  ====================================  =====================================================
 
 The two top floorplan cases ran on the placement of the top built from commit ``e4138dd``, whose own
-check passes, and the hold case on ``lane-rtl-17``'s final database. With the rule of release 1.0
-(``hold<N>`` alone) the hold case passes, so that check would have missed the endpoint buffer.
+check passes, and the hold case on the final database of ``build24``'s lane. The case adds an endpoint
+buffer and a delay cell named as the ECO names its own (``eco_hold_1``). With the pattern of commit
+``62aff5f``, which took no name of the ECO's, the case passes with ``0 ECO`` and the make target reports
+the miss.
 
 Not run
 -------

@@ -65,10 +65,10 @@ proc counted_cell {master} {
 # hold_endpoint_* from global route's endpoint buffers and eco_hold_* from the ECO's delay cells.
 # setup repair may resize them later, so the name counts and not the master.
 proc hold_kind {name} {
-  if {[regexp {^(eco_)?hold(_endpoint_)?[0-9]} $name -> eco endpoint]} {
-    return [expr {$eco ne "" ? "eco" : ($endpoint ne "" ? "endpoint" : "repair")}]
+  if {![regexp {^(eco_hold_|hold_endpoint_|hold)[0-9]} $name -> prefix]} {
+    return ""
   }
-  return ""
+  return [dict get {eco_hold_ eco hold_endpoint_ endpoint hold repair} $prefix]
 }
 
 proc census {block} {
