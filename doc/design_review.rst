@@ -60,7 +60,7 @@ The table holds the findings on the plan, each with the concrete case that fails
    * - R10
      - Seven lanes cannot form two equal rows, and six leave no middle channel for the clock trunk.
      - minor
-     - Only eight lanes are floorplanned. Six and seven remain RTL settings.
+     - The RTL supports eight lanes only, and only eight are floorplanned.
      - cell count of the first synthesis, which sets ``LANES``
    * - R11
      - Raised as serious. With 400 to 450 ps of insertion, ``eq_ready`` and the ``cw_`` outputs seemed unable to meet 530 ps and 366 ps outside, counted from the clock pin.
@@ -130,7 +130,7 @@ These came out of the first bench runs and the RTL, and were settled in :doc:`in
    * - I2
      - A codeword's first symbol taken while an apply is pending waits at the tagger for its start states, up to 72 cycles after an apply of all eight contexts, which exceeds the 22-cycle latency.
      - minor
-     - The acknowledge rises only after the loads, so ``apply_pending`` reads zero once every start state is in place. The latency limit holds for every symbol taken while no apply is pending.
+     - The acknowledge rises in the cycle after the copy, before the loads. ``apply_pending`` reads zero only after the loads, because at 1,228.8 MHz and a 100-MHz ring clock the handshake's return through both synchronizers takes longer. The latency limit holds for every symbol taken while no apply is pending.
      - ``+test=apply`` (codeword right after an apply), ``+test=latency``
    * - I3
      - A lane whose write queue is full must still take the next word, or a word is lost and the drain waits for good.

@@ -175,7 +175,7 @@ Scan
    * - ``scan_mode``
      - test mode, bypasses the reset synchronizers
 
-In functional operation ``scan_en`` and ``scan_mode`` are low. For shift the chip holds ``scan_mode`` high, raises ``scan_en`` and runs both clocks at 100 MHz, as described under Test controls below. Each chain passes through lanes 0 to 7 and then the top's own flops. Because the ASAP7 scan flop has only an inverted output, a chain delivers the complement of its input when its flop count is odd.
+In functional operation ``scan_en`` and ``scan_mode`` are low. For shift the chip holds ``scan_mode`` high, raises ``scan_en`` and runs both clocks at 100 MHz, as described under Test controls below. Each chain passes through lanes 0 to 7 and then the top's own flops. Because the ASAP7 scan flop has only an inverted output, a chain delivers the complement of its input when its flop count is odd. The RTL's assertions hold in functional operation only. A simulation of test turns them off until both resets have been held after test.
 
 .. list-table:: Chain lengths, from scan insertion (``lane-rtl-17`` and ``top-rtl-16``)
    :header-rows: 1

@@ -1,7 +1,7 @@
 Interface
 =========
 
-The block takes eight equalized resource elements (REs) per cycle from the MIMO equalizer, turns each into ``Qm`` soft bits (LLRs) of 6 bits, removes the PDSCH scrambling and hands the LLRs to LDPC rate recovery in codeword order. This chapter gives what is seen at the ports of ``dmp_top`` and ``dmp_lane`` and in the registers, fully enough to verify the block from. Numbers are given for ``LANES`` = 8, the only floorplanned size.
+The block takes eight equalized resource elements (REs) per cycle from the MIMO equalizer, turns each into ``Qm`` soft bits (LLRs) of 6 bits, removes the PDSCH scrambling and hands the LLRs to LDPC rate recovery in codeword order. This chapter gives what is seen at the ports of ``dmp_top`` and ``dmp_lane`` and in the registers, fully enough to verify the block from. Numbers are given for ``LANES`` = 8, the only size that the RTL supports and the only one floorplanned.
 
 Clocks and resets
 -----------------
@@ -154,7 +154,7 @@ Equalizer port
 
 A beat is taken in each cycle in which ``eq_valid`` and ``eq_ready`` are both high. ``eq_ready`` may fall at any time, and the equalizer keeps its beat until it is taken. A beat carries eight slots. Each slot holds an RE in the stream order below, or is unused in the last beat of a symbol.
 
-Stream order. Each OFDM symbol of a PDSCH allocation is delivered subcarrier by subcarrier in increasing virtual resource block (VRB) order, also under interleaved VRB-to-PRB mapping, and the Nl layers of one subcarrier (Nl = 1 to 4) lie in consecutive slots. A symbol starts at subcarrier 0, layer 0 of its first RB. Consecutive beats of one symbol are contiguous, and symbols follow each other beat by beat with no gap required. Reference-signal REs (DMRS, PTRS, CSI-RS) are delivered like data and dropped by the block.
+Stream order. Each OFDM symbol of a PDSCH allocation is delivered subcarrier by subcarrier in increasing virtual resource block (VRB) order, also under interleaved VRB-to-PRB mapping, and the Nl layers of one subcarrier (Nl = 1 to 4) lie in consecutive slots. A symbol starts at subcarrier 0, layer 0 of its first RB. Consecutive beats of one symbol are contiguous in stream order, though ``eq_valid`` may be low between them, and symbols follow each other beat by beat with no gap required. Reference-signal REs (DMRS, PTRS, CSI-RS) are delivered like data and dropped by the block.
 
 .. list-table:: Descriptor ``eq_desc``
    :header-rows: 1
@@ -220,7 +220,7 @@ Stream order. Each OFDM symbol of a PDSCH allocation is delivered subcarrier by 
      -
      - reserved, ignored
 
-The RB fields describe the physical RBs, so that a beat that crosses from one interleaving bundle into another, or starts inside a bundle, is tagged correctly. A beat of eight REs reaches at most two RBs.
+The RB fields describe the physical RBs, so that a beat that crosses from one interleaving bundle into another, or starts inside a bundle, is tagged correctly. A beat of eight REs reaches at most two RBs. Fields read on a symbol's first beat apply to the whole symbol, and a field may carry any value on a beat that does not read it.
 
 Tagging. For slot j (0 to 7) of a beat, with the context's layer count Nl, let t = ``first_sc`` x Nl + ``first_layer`` + j. The slot's subcarrier is s = t div Nl and its layer is t mod Nl. It lies in the first RB when s < 12 (subcarrier k = s) and in the second otherwise (k = s - 12). With that RB's parity and PTRS bit and the symbol's profile, the slot is a hole when any of these holds:
 
@@ -232,7 +232,7 @@ A hole applies to every layer of its subcarrier. Every other slot is a data RE.
 
 Positions. The data REs of a codeword are numbered in stream order from 0, across all its symbols. The count restarts at a symbol with ``cw_first`` set and continues in each context separately, so the symbols of up to eight contexts may interleave. Data RE position p of a codeword therefore is p = Nl x m + v, where m counts the codeword's data subcarriers and v is the layer. The RE at position p is demapped by lane p mod 8.
 
-Equalizer obligations. A beat with ``sym_first`` follows a beat with ``sym_last`` (or reset). The first symbol of each context after ``rst_n`` has ``cw_first`` set. Fields read on a symbol's first beat keep their meaning for the whole symbol. A symbol holds at most 13,104 REs, holes included. A violation gives undefined LLRs but never hangs the block.
+Equalizer obligations. A beat with ``sym_first`` follows a beat with ``sym_last`` (or reset). The first symbol of each context after ``rst_n`` has ``cw_first`` set. A symbol holds at most 13,104 REs, holes included. A violation gives undefined LLRs but never hangs the block.
 
 Soft demapping
 --------------
@@ -277,7 +277,7 @@ A symbol without data REs (a DMRS symbol without data, say) is delivered as one 
    * - ``cw_codeword_first``, ``cw_codeword_last``
      - ``cw_first`` and ``cw_last`` of the symbol's descriptor, on every beat of the symbol
 
-Throughput and latency. With ``cw_ready`` high the block takes a beat in every cycle, eight REs a cycle (9.8 GRE/s). ``eq_ready`` falls when the lane banks or the block's symbol records are short of space, for the copy of an apply and while start states are loaded after ``rst_n``. The latency from the cycle in which a symbol's last beat is taken at the equalizer port to the first cycle in which the beat with its last LLR is offered at the codeword port is at most 22 cycles, with ``cw_ready`` high and no bank conflict, for every symbol taken while no apply is pending. A codeword's first symbol taken while an apply is pending can wait up to 72 more cycles for its start states (an apply of all eight contexts). The lane banks hold 2,048 REs each, 16,384 in all.
+Throughput and latency. With ``cw_ready`` high the block takes a beat in every cycle for symbols of two or more beats, eight REs a cycle (9.8 GRE/s). ``eq_ready`` falls when the lane banks or the block's symbol records are short of space, for the copy of an apply and while start states are loaded after ``rst_n``. The latency from the cycle in which a symbol's last beat is taken at the equalizer port to the first cycle in which the beat with its last LLR is offered at the codeword port is at most 22 cycles, with ``cw_ready`` high and no bank conflict, for every symbol taken while no apply is pending. A codeword's first symbol taken while an apply is pending can wait up to 72 more cycles for its start states (an apply of all eight contexts). The lane banks hold 2,048 REs each, 16,384 in all.
 
 Control ring
 ------------
@@ -365,7 +365,7 @@ Top registers (hop 0)
      - not reset
      - [3:0] PTRS subcarrier, 12 to 15 for none
 
-Contexts c and profiles p run from 0 to 7. Bits not listed read zero. The configuration registers (0x10 to 0x5F) hold what software wrote. They keep their values through both resets, are undefined after power-up, and read back as written. Reads return the written value, not the active one.
+Contexts c and profiles p run from 0 to 7. Bits not listed read zero. Write-only registers read zero. The configuration registers (0x10 to 0x5F) hold what software wrote. They keep their values through both resets, are undefined after power-up, and read back as written. Reads return the written value, not the active one.
 
 Lane registers (hop 1 + k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +399,7 @@ Lane registers (hop 1 + k)
      - 0x0000
      - saturated-RE count at the last snapshot
 
-The lane's counters run in the ``clk`` domain, are cleared by ``rst_n`` and stop at 0xFFFF. The conflict counter counts the cycles in which a word waits in the write queue because a read uses its SRAM. The saturation counter counts REs with at least one saturated LLR. A snapshot copies both into the ring-domain registers, which ``ring_rst_n`` clears.
+The lane's counters run in the ``clk`` domain, are cleared by ``rst_n`` and stop at 0xFFFF. The conflict counter counts the cycles in which a read keeps a word waiting in the write queue, once per cycle, however many words wait. The saturation counter counts REs with at least one saturated LLR. A snapshot copies both into the ring-domain registers, which ``ring_rst_n`` clears.
 
 Configuration apply
 -------------------
@@ -411,7 +411,7 @@ The request crosses by a four-phase handshake through two-stage synchronizers. O
 - the profiles, if bit 8 is set, become active at once, so the next symbol uses them,
 - each masked context's c_init, Qm and Nl go into the context's pending copy.
 
-The copy can therefore finish only after the symbol in progress has ended at the equalizer port. The scrambling-state unit then loads each lane's start state for every masked context, one lane a cycle. The ``clk`` side raises the acknowledge once the copy is made and these loads are done, and ``apply_pending`` clears once the request and the acknowledge are both low again. A context's pending copy becomes active with the context's next symbol that has ``cw_first``, together with the new start states, so a codeword always finishes with the settings it started with. If the lane loads of that context are not finished when such a symbol reaches the tagger, the tagger waits for them, at most 72 cycles.
+The copy can therefore finish only after the symbol in progress has ended at the equalizer port. The scrambling-state unit then loads each lane's start state for every masked context, one lane a cycle. The ``clk`` side raises the acknowledge in the cycle after the copy, before these loads, and ``apply_pending`` clears once the request and the acknowledge are both low again. At 1,228.8 MHz and a 100-MHz ring clock the handshake's return through both synchronizers takes longer than the loads, so ``apply_pending`` reads zero only after them. A context's pending copy becomes active with the context's next symbol that has ``cw_first``, together with the new start states, so a codeword always finishes with the settings it started with. If the lane loads of that context are not finished when such a symbol reaches the tagger, the tagger waits for them, at most 72 cycles.
 
 A codeword whose first beat is taken after ``apply_pending`` has read zero uses the new settings. One taken while the apply is pending may use either, and one taken before ``APPLY`` was written uses the old. Two applies to one context before its next codeword leave the later one.
 
@@ -423,7 +423,7 @@ A write to a lane's ``SNAPSHOT`` sets ``snapshot_pending`` and raises that lane'
 Resets alone and together
 -------------------------
 
-``rst_n`` alone clears the main domain: the tagger, the position counts, the pending and active configuration (every context active with c_init 0, Qm / 2 = 1 and Nl = 1, every profile with zero masks and PTRS subcarrier 15), the lane banks and pipelines, the drain and the output, and the lane counters. ``config_lost`` then reads one until the next apply has been copied. After ``rst_n`` rises, ``eq_ready`` stays low until the start states of the reset configuration have been loaded into every lane (at most 80 cycles). A request found high when ``rst_n`` ends is acknowledged without a copy, so a pending apply or snapshot finishes and its pending bit clears, but nothing is applied or copied. Software then applies again. The ring and its registers keep running through ``rst_n``.
+``rst_n`` alone clears the main domain: the tagger, the position counts, the pending and active configuration (every context active with c_init 0, Qm / 2 = 1 and Nl = 1, every profile with zero masks and PTRS subcarrier 15), the lane banks and pipelines, the drain and the output, and the lane counters. From the fourth ``ring_clk`` cycle after ``rst_n`` falls, ``STATUS`` reads ``config_lost`` = 1, until the next apply has been copied. After ``rst_n`` rises, ``eq_ready`` stays low until the start states of the reset configuration have been loaded into every lane (at most 80 cycles). A request found high when ``rst_n`` ends is acknowledged without a copy, so a pending apply or snapshot finishes and its pending bit clears, but nothing is applied or copied. Software then applies again. The ring and its registers keep running through ``rst_n``.
 
 ``ring_rst_n`` alone clears the ring stages, ``apply_pending``, ``snapshot_pending`` and the snapshot registers, and drops every request. The configuration registers keep their values, and the active configuration and traffic keep running. An apply or snapshot that was waiting in the ``clk`` domain is cancelled when its falling request arrives there; one already copied completes. Either way the values copied are the registers' values, because the ring reset does not change them. A pending bit stays clear after the ring reset, and ``APPLY`` and ``SNAPSHOT`` writes are ignored until the ``clk`` side has dropped its acknowledge.
 
@@ -440,7 +440,7 @@ Contention
    * - requests that meet
      - outcome
    * - a read and a write of one lane SRAM in a cycle
-     - the read goes first and the write waits in a two-entry queue, unless the queue is full, when the write goes first; the conflict counter counts each cycle a queued word waits
+     - the read goes first and the write waits in a two-entry queue, unless the queue is full, when the write goes first; the conflict counter counts each cycle in which a queued word waits, once per cycle, however many words wait
    * - an apply and a symbol in progress
      - the copy waits for the symbol boundary, and pending settings wait for the context's next codeword
    * - an apply and a codeword start of a context whose lanes are still being loaded
@@ -454,7 +454,7 @@ Contention
    * - an apply or snapshot and ``ring_rst_n``
      - the request is dropped, and the ``clk`` side either completes or cancels it
    * - a ring packet to a stop beyond the last
-     - it leaves unchanged with ``done`` = 0
+     - it leaves with ``done`` = 0 and ``hop`` lowered by nine, one for each stop
 
 Lane partition
 --------------

@@ -445,7 +445,7 @@ Top
 
 The top places the lanes in two rows of four about a horizontal spine. The north row is placed R0 and the south row R180, and each lane faces the spine. The ring runs west to east along the north row (``u_lane0`` to ``u_lane3``) and east to west along the south row (``u_lane4`` to ``u_lane7``). The hop from lane 3 to lane 4 crosses the spine at its east end. Channels between lanes are 10 um.
 
-Four columns of 112 um and three channels give 478 um, and two rows of 134 um with a 40-um spine give 308 um. The die is therefore about 480 x 310 um. Only ``LANES`` = 8 is floorplanned. Six or seven lanes remain RTL settings, which would need rows of three and another clock tree.
+Four columns of 112 um and three channels give 478 um, and two rows of 134 um with a 40-um spine give 308 um. The die is therefore about 480 x 310 um. The RTL supports ``LANES`` = 8 only, the one size floorplanned. Six or seven lanes would need rows of three and another clock tree.
 
 The ingress, tagger and scrambling-state unit are at the spine's west end, and the staging, drain and output at its east end, above the easternmost column. The spine's area is far more than the top's cells need, and its height is set by routing. The heaviest cut is the crossbar's west face.
 

@@ -238,9 +238,9 @@ Readings of the specification
 The testbench settles the following points, which :doc:`interface` leaves open.
 
 - ``eq_ready``, ``cw_valid`` and ``ring_out_valid`` must be low while their reset is low. Because the resets pass a two-stage synchronizer and a reset register before any output flop, the first four cycles of a reset are not checked.
-- A packet addressed beyond the last stop may come back with its hop count unchanged or lowered by nine, one for each stop. ``done``, address, direction and data must be unchanged.
-- ``APPLY`` and ``SNAPSHOT`` read zero.
-- ``config_lost`` is read four ring cycles after ``rst_n`` rises, to allow for its synchronizer.
+- A packet addressed beyond the last stop comes back as the Contention table of :doc:`interface` gives. The testbench also accepts its hop count unchanged, and requires ``done``, address, direction and data unchanged.
+- ``APPLY`` and ``SNAPSHOT`` read zero, as write-only registers do (:doc:`interface`, Control ring).
+- ``config_lost`` follows ``rst_n`` as :doc:`interface` gives it (Resets alone and together). The testbench reads it four ring cycles after ``rst_n`` rises.
 - ``ring_rst_n`` alone leaves ``config_lost`` as it was.
 - A ``SNAPSHOT`` write is made while a snapshot is pending when ``snapshot_pending`` of that snapshot alone reads one in the ring cycle after the write. The testbench takes the handshake's timing in ring cycles to repeat from one snapshot to the next.
 - The specification sizes the symbol-record FIFOs and their margin, but not the exact record count at which ``eq_ready`` falls. The testbench takes the figure of the design. Behind a long ``cw_ready`` stall the output register and its skid take three one-beat symbols and the drain starts a fourth, whose count record stays in its FIFO. ``eq_ready`` falls once the count-record FIFO holds 23 records, the drain's symbol and 22 behind it, and five more symbols are then in flight between the port and the FIFOs. That makes 31 symbols. A change of the record limit, of the ingress pipeline or of the output skid changes the figure, and the testbench constant ``RECORD_SYMBOLS`` must follow it.
