@@ -76,7 +76,7 @@ The block offers a beat with ``cw_valid``, and rate recovery takes it in each cy
 Control ring
 ------------
 
-The ring carries two-word packets on ``ring_clk``, from ``ring_in_valid`` and ``ring_in_data`` to ``ring_out_valid`` and ``ring_out_data`` after a fixed number of cycles. Software reaches the top's registers at hop 0 and each lane's registers at hop 1 to 8. The chip connects the ring into its own register chain or to a bridge on its control bus.
+The ring carries two-word packets on ``ring_clk``, from ``ring_in_valid`` and ``ring_in_data`` to ``ring_out_valid`` and ``ring_out_data`` after a fixed number of cycles. Software reaches the top's registers at hop 0 and each lane's registers at hop 1 to 8. The chip connects the ring into its own register chain or to a bridge on its control bus. ``ring_out_valid`` falls within three ``ring_clk`` cycles after ``ring_rst_n`` falls and stays low while the reset lasts. A word that leaves before then can be the rest of a cut packet, or random after power-up, so the chip's next ring stop must not take the words of those cycles for a packet.
 
 Port budgets
 ------------
@@ -239,7 +239,7 @@ The block's constraints hold ``scan_en`` and ``scan_mode`` at zero in mode ``fun
      -
      - write and apply the configuration over the ring
 
-In test ``rst_n`` and ``ring_rst_n`` reach the reset registers directly and are driven like the other test inputs, synchronous to their clocks.
+In test ``rst_n`` and ``ring_rst_n`` reach the reset registers, and the port flops that clear with them, directly and are driven like the other test inputs, synchronous to their clocks.
 
 The chip's timing carries the same constants. In its functional mode the chip sets both pins to zero. The Liberty views of mode ``func`` still hold setup and hold checks on ``scan_en`` against both clocks, and in release 1.0 (``top-rtl-16``) its setup against ``clk`` at SS is 1,086 ps, longer than the main period, so a chip that times ``scan_en`` in its functional mode fails where the block does not. The chip also drops the setup check of the chain ports of ``clk``, as the block does, because with ``scan_en`` low they carry no functional data. Their hold stays timed. With the block placed as ``u_dmp`` (a macro's output pin is no startpoint, so ``scan_out`` is named with ``-through``):
 

@@ -147,7 +147,7 @@ Top ports
      - chains 0 and 1 ``clk``, chain 2 ``ring_clk``
      - scan chains
 
-Every input except ``cw_ready`` is captured by a flop with no logic in front of it, and every output leaves a flop. ``cw_ready`` drives the load enable of the output register, because a valid/ready output whose ready is first registered cannot know in time whether the offered beat was taken. ``eq_ready`` and ``cw_valid`` fall within three ``clk`` cycles after ``rst_n`` falls, once the reset has passed its synchronizer, and stay low while the reset lasts. A beat taken in those three cycles is lost with the rest of the traffic. While ``ring_rst_n`` is low, ring words are dropped and ``ring_out_valid`` is low.
+Every input except ``cw_ready`` is captured by a flop with no logic in front of it, and every output leaves a flop. ``cw_ready`` drives the load enable of the output register, because a valid/ready output whose ready is first registered cannot know in time whether the offered beat was taken. ``eq_ready`` and ``cw_valid`` fall within three ``clk`` cycles after ``rst_n`` falls, once the reset has passed its synchronizer, and stay low while the reset lasts. A beat taken in those three cycles is lost with the rest of the traffic. ``ring_out_valid`` falls within three ``ring_clk`` cycles after ``ring_rst_n`` falls and stays low while the reset lasts. A word that leaves before then can be the rest of a cut packet, or random after power-up.
 
 Equalizer port
 --------------
@@ -581,15 +581,15 @@ Test controls
      - low
      - high to shift, low to capture
    * - ``scan_mode``
-     - the bypass multiplexer of each reset synchronizer and nothing else. When high, the top's reset registers take ``rst_n`` and ``ring_rst_n`` from the pins instead of from the synchronizers' second stages.
+     - the bypass multiplexer of each reset synchronizer and nothing else. When high, the top's reset registers and the port flops that clear from the synchronizers take ``rst_n`` and ``ring_rst_n`` from the pins instead of from the synchronizers' second stages.
      - low
      - high
 
 Functional operation begins with the first cycle of the resets that follow power-up or a return from test, and ends when the clocks are stopped to enter test. The conditions are these:
 
 - ``scan_en`` is low throughout functional operation, at every edge of both clocks, the resets included. A synchronous reset reaches a flop through its D input, which a high ``scan_en`` deselects. A high ``scan_en`` in functional operation moves every chain on by one flop at each edge and opens every clock gate, and the block's state is then undefined until the next reset.
-- ``scan_mode`` changes only while both clocks are stopped and both reset pins are low. Its paths to the four reset registers are timed in neither mode, so no clock edge may sample a change.
-- Before ``scan_mode`` falls, each reset pin has been low at the last two rising edges of its clock, so that its synchronizer holds the asserted reset. The bypass multiplexer then has the asserted reset at both inputs and the reset registers see no change when it switches.
+- ``scan_mode`` changes only while both clocks are stopped and both reset pins are low. Its paths to the four reset registers and to the port flops of ``eq_ready``, ``cw_valid``, ``ring_out_valid`` and the top's ring stop are timed in neither mode, so no clock edge may sample a change.
+- Before ``scan_mode`` falls, each reset pin has been low at the last two rising edges of its clock, so that its synchronizer holds the asserted reset. The bypass multiplexer then has the asserted reset at both inputs and the flops that it drives see no change when it switches.
 - After ``scan_mode`` falls, both resets are held low for at least their minimum lengths (see Clocks and resets) with both clocks at their functional rates and ``scan_en`` low. The block is then in its power-up state, and the configuration registers hold what the chains left in them, so software writes and applies them again.
 
-In test every cycle, shift or capture, runs with both clocks at 100 MHz, the only rate at which the block is timed with ``scan_mode`` high (mode ``shift``). ``rst_n`` and ``ring_rst_n`` then reach the reset registers without the synchronizers and are synchronous inputs of their clocks, like ``scan_en`` and the chain ports.
+In test every cycle, shift or capture, runs with both clocks at 100 MHz, the only rate at which the block is timed with ``scan_mode`` high (mode ``shift``). ``rst_n`` and ``ring_rst_n`` then reach the reset registers and those port flops without the synchronizers and are synchronous inputs of their clocks, like ``scan_en`` and the chain ports.

@@ -4,6 +4,7 @@ module dmp_ingress #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 port_reset,
   input  logic                 scan_en,
   input  logic                 eq_valid,
   input  logic [12*LANES-1:0]  eq_i,
@@ -116,7 +117,7 @@ module dmp_ingress #(
 
   // ready for the next cycle
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | port_reset) begin
       eq_ready <= 1'b0;
     end else begin
       eq_ready <= room & (queue_count_next == 2'd0);

@@ -44,6 +44,11 @@ module dmp_lane (
     ring_reset <= ~ring_rst_n;
   end
 
+  // the pin clears the ring output a cycle before the register reaches the stop
+  logic ring_port_reset;
+
+  assign ring_port_reset = ~ring_rst_n;
+
   // lane input flops
   logic        input_valid;
   logic        input_end;
@@ -217,6 +222,7 @@ module dmp_lane (
   dmp_lane_stop u_stop (
     .clk                  (ring_clk),
     .reset                (ring_reset),
+    .port_reset           (ring_port_reset),
     .scan_en              (scan_en),
     .in_valid             (ring_in_valid),
     .in_data              (ring_in_data),

@@ -1,6 +1,7 @@
 module dmp_lane_stop (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_data,
@@ -95,7 +96,7 @@ module dmp_lane_stop (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | port_reset) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= stop_valid;

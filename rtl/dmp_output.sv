@@ -3,6 +3,7 @@ module dmp_output #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,
   input  logic                   scan_en,
   input  logic                   d1_valid,
   input  logic [60*LANES-1:0]    d1_llr,
@@ -96,8 +97,15 @@ module dmp_output #(
   assign offer = d1_valid | ~skid_empty;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | port_reset) begin
       cw_valid <= 1'b0;
+    end else if (load) begin
+      cw_valid <= offer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       cw_count <= 4'd0;
       cw_qm <= 3'd0;
       cw_context <= 3'd0;
@@ -105,14 +113,9 @@ module dmp_output #(
       cw_last <= 1'b0;
       cw_codeword_first <= 1'b0;
       cw_codeword_last <= 1'b0;
-    end else begin
-      if (load) begin
-        cw_valid <= offer;
-      end
-      if (load & offer) begin
-        {cw_codeword_last, cw_codeword_first, cw_last, cw_first, cw_context, cw_qm, cw_count} <=
-          next_beat[BEAT_BITS-1:LLR_BITS];
-      end
+    end else if (load & offer) begin
+      {cw_codeword_last, cw_codeword_first, cw_last, cw_first, cw_context, cw_qm, cw_count} <=
+        next_beat[BEAT_BITS-1:LLR_BITS];
     end
   end
 

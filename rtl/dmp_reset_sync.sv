@@ -3,7 +3,8 @@ module dmp_reset_sync (
   input  logic pin_n,
   input  logic scan_mode,
   output logic reset,
-  output logic lane_reset_n
+  output logic lane_reset_n,
+  output logic port_reset
 );
 
   logic pin_synced_n;
@@ -19,6 +20,10 @@ module dmp_reset_sync (
 
   // test mode takes the pin directly so that the reset is controllable during capture
   assign source_n = scan_mode ? pin_n : pin_synced_n;
+
+  // port flops clear from here, a cycle before the reset register reaches the logic behind them, so
+  // that no port transfers while that logic is in reset
+  assign port_reset = ~source_n;
 
   // registered copies for the top and the lanes
   always_ff @(posedge clk) begin

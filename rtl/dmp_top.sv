@@ -40,8 +40,10 @@ module dmp_top #(
 
   logic                        reset;
   logic                        lane_reset_n;
+  logic                        port_reset;
   logic                        ring_reset;
   logic                        lane_ring_reset_n;
+  logic                        ring_port_reset;
 
   logic                        room;
   logic                        beat_valid;
@@ -136,7 +138,8 @@ module dmp_top #(
     .pin_n        (rst_n),
     .scan_mode    (scan_mode),
     .reset        (reset),
-    .lane_reset_n (lane_reset_n)
+    .lane_reset_n (lane_reset_n),
+    .port_reset   (port_reset)
   );
 
   dmp_reset_sync u_ring_reset (
@@ -144,7 +147,8 @@ module dmp_top #(
     .pin_n        (ring_rst_n),
     .scan_mode    (scan_mode),
     .reset        (ring_reset),
-    .lane_reset_n (lane_ring_reset_n)
+    .lane_reset_n (lane_ring_reset_n),
+    .port_reset   (ring_port_reset)
   );
 
   // ingress
@@ -160,6 +164,7 @@ module dmp_top #(
   ) u_ingress (
     .clk        (clk),
     .reset      (reset),
+    .port_reset (port_reset),
     .scan_en    (scan_en),
     .eq_valid   (eq_valid),
     .eq_i       (eq_i),
@@ -568,6 +573,7 @@ module dmp_top #(
   ) u_output (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (scan_en),
     .d1_valid          (d1_valid),
     .d1_llr            (d1_llr),
@@ -597,6 +603,7 @@ module dmp_top #(
   ) u_top_stop (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
+    .port_reset     (ring_port_reset),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -665,7 +672,7 @@ module dmp_top #(
 
   // ring return register
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_reset | ring_port_reset) begin
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_valid <= ring_valid[LANES];

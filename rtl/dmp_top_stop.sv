@@ -3,6 +3,7 @@ module dmp_top_stop #(
 ) (
   input  logic              ring_clk,
   input  logic              ring_reset,
+  input  logic              port_reset,
   input  logic              scan_en,
   input  logic              ring_in_valid,
   input  logic [15:0]       ring_in_data,
@@ -134,7 +135,7 @@ module dmp_top_stop #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_reset | port_reset) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= word_valid;
