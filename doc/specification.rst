@@ -130,7 +130,7 @@ Scrambling-state unit
 
 The unit computes each lane's start state when a context is applied, so that nothing on the RE path waits for it. For a context it forms the x2 window at n = 1600 as a constant 31 x 31 matrix over GF(2) times c_init (c_init is x2(0) to x2(30)). The x1 window at n = 1600 is a constant, because x1 always starts from x1(0) = 1 and zeros. Lane 0 receives the windows at 1600, and each next lane receives them moved Qm places on, by one small matrix per sequence and modulation order. The unit sends one lane a cycle over the shared ``gold_`` bus (``gold_state``, ``gold_context``) with that lane's ``gold_valid`` strobe. A context takes eight cycles, and all eight contexts take 64.
 
-The apply copy writes each masked context's c_init and Qm / 2 into the unit's load table and sets the context's loads-outstanding bit. The unit serves the outstanding contexts in turn and clears a context's bit in the cycle that its lane 7 load enters the ``gold_`` register. A copy that rewrites a context while the unit is loading it restarts that context from lane 0 with the new values. After ``rst_n`` the unit loads all eight contexts with the reset configuration, and ``eq_ready`` stays low until it has finished.
+The apply copy writes each masked context's c_init and Qm / 2 into the unit's load table and sets the context's loads-outstanding bit. The unit serves the outstanding contexts in turn and clears a context's bit in the cycle that its lane 7 load enters the ``gold_`` register. A copy that rewrites a context while the unit is loading it restarts that context from lane 0 with the new values. After ``rst_n`` the unit loads all eight contexts with the reset configuration, and ``eq_ready`` stays low until it has finished. An apply can be copied in the last cycle of these loads, and the copied c_init and Qm / 2 then go into the unit in place of the reset configuration's.
 
 Load order
 ~~~~~~~~~~

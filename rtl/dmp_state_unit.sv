@@ -112,15 +112,16 @@ module dmp_state_unit #(
     end
   end
 
+  // a copy can come in the last cycle of the reset sweep, while sweeping is still high, so it goes first
   always_comb begin
     next_cinit = pending_cinit[next_context];
     next_qm = pending_qm[next_context];
-    if (sweeping) begin
-      next_cinit = 31'd0;
-      next_qm = 3'd1;
-    end else if (copy) begin
+    if (copy) begin
       next_cinit = copy_cinit[next_context];
       next_qm = copy_qm[next_context];
+    end else if (sweeping) begin
+      next_cinit = 31'd0;
+      next_qm = 3'd1;
     end
   end
 
