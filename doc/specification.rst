@@ -316,7 +316,7 @@ Control ring
 
 The ring is a chain of 16-bit register stages on ``ring_clk``. ``ring_in`` is captured at the top and passes the top's stop, then the stops of lanes 0 to 7, and returns to a register at the top that drives ``ring_out``. A ring word enters each lane into flops at its pins and leaves from flops, so every hop between lanes is a wire from flop to flop. The lanes are identical and are addressed by hop count. The packet format and the register map are given in the Control ring section of :doc:`interface`.
 
-The configuration registers hold no reset, so that both resets leave them as software wrote them. The apply copy reads them directly into the ``clk`` domain without synchronizers. This is safe because writes to them are ignored from the ``APPLY`` write until the handshake ends, so their values are stable while the copy can take place. After a ring reset in that window, the clk side sees the request fall within a few ``clk`` cycles, long before the reset ends and a new write can arrive. The status snapshot crosses the other way. On its request the ``clk`` side copies both counters into a holding register and raises its acknowledge, and the ring side loads ``CONFLICTS`` and ``SATURATIONS`` from the holding register when it sees the acknowledge, while the holding register is stable.
+The configuration registers hold no reset, so that both resets leave them as software wrote them. The apply copy reads them directly into the ``clk`` domain without synchronizers. This is safe because writes to them are ignored from the ``APPLY`` write until the handshake ends, so their values are stable while the copy can take place. After a ring reset in that window, the clk side sees the request fall within a few ``clk`` cycles, long before the reset ends and a new write can arrive. The status snapshot crosses the other way. On its request the ``clk`` side copies both counters into a holding register, sets a completed flag and raises its acknowledge, and the ring side loads ``CONFLICTS`` and ``SATURATIONS`` from the holding register when it sees the acknowledge with the flag set. The flag clears only while the request is low, and an acknowledge without a copy after ``rst_n`` leaves it as it was, so the flag and the holding register are stable while the ring side can take an acknowledge of its request.
 
 Configuration apply
 -------------------

@@ -45,10 +45,13 @@ module dmp_handshake_response (
     end
   end
 
-  // completed changes only as the acknowledge rises, so the other side can read it with the acknowledge
+  // an acknowledge without work leaves completed alone, because the other side may still be taking an
+  // acknowledge of the same request from before the reset. completed clears only once the request is low.
   always_ff @(posedge clk) begin
-    if (~reset & rising) begin
-      completed <= active & done;
+    if (~request_synced) begin
+      completed <= 1'b0;
+    end else if (~reset & active & done) begin
+      completed <= 1'b1;
     end
   end
 

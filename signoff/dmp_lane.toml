@@ -58,7 +58,7 @@ reason = "the snapshot request and its acknowledge are level signals of a four-p
 [[crossing]]
 scheme = "qualified"
 from = ["held_conflicts[*]_reg", "held_saturations[*]_reg", "snapshot_completed_reg"]
-reason = "the counter copies and the completed flag change only with the acknowledge's rising edge and stay stable until the next request, and the ring side loads them only once the synchronized acknowledge is seen"
+reason = "the counter copies change only in the cycle that serves a new request, and the completed flag only then or while the request is low, so both are stable from before the acknowledge rises until the request falls, and the ring side loads them only on the synchronized acknowledge of its request"
 
 [[inserted]]
 hold = { scan_en = 0 }
