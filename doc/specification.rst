@@ -130,7 +130,7 @@ Scrambling-state unit
 
 The unit computes each lane's start state when a context is applied, so that nothing on the RE path waits for it. For a context it forms the x2 window at n = 1600 as a constant 31 x 31 matrix over GF(2) times c_init (c_init is x2(0) to x2(30)). The x1 window at n = 1600 is a constant, because x1 always starts from x1(0) = 1 and zeros. Lane 0 receives the windows at 1600, and each next lane receives them moved Qm places on, by one small matrix per sequence and modulation order. The unit sends one lane a cycle over the shared ``gold_`` bus (``gold_state``, ``gold_context``) with that lane's ``gold_valid`` strobe. A context takes eight cycles, and all eight contexts take 64.
 
-The apply copy writes each masked context's c_init and Qm / 2 into the unit's load table and sets the context's loads-outstanding bit. The unit serves the outstanding contexts in turn and clears a context's bit in the cycle that its lane 7 load enters the ``gold_`` register. A copy that rewrites a context while the unit is loading it restarts that context from lane 0 with the new values. After ``rst_n`` the unit loads all eight contexts with the reset configuration, and ``eq_ready`` stays low until it has finished.
+The apply copy writes each masked context's c_init and Qm / 2 into the unit's load table and sets the context's loads-outstanding bit. The unit serves the outstanding contexts in turn and clears a context's bit in the cycle that its lane 7 load enters the ``gold_`` register. A copy that rewrites a context while the unit is loading it restarts that context from lane 0 with the new values. After ``rst_n`` the unit loads all eight contexts with the reset configuration, and ``eq_ready`` stays low until it has finished. An apply can be copied in the last cycle of these loads, and the copied c_init and Qm / 2 then go into the unit in place of the reset configuration's.
 
 Load order
 ~~~~~~~~~~
@@ -316,7 +316,7 @@ Control ring
 
 The ring is a chain of 16-bit register stages on ``ring_clk``. ``ring_in`` is captured at the top and passes the top's stop, then the stops of lanes 0 to 7, and returns to a register at the top that drives ``ring_out``. A ring word enters each lane into flops at its pins and leaves from flops, so every hop between lanes is a wire from flop to flop. The lanes are identical and are addressed by hop count. The packet format and the register map are given in the Control ring section of :doc:`interface`.
 
-The configuration registers hold no reset, so that both resets leave them as software wrote them. The apply copy reads them directly into the ``clk`` domain without synchronizers. This is safe because writes to them are ignored from the ``APPLY`` write until the handshake ends, so their values are stable while the copy can take place. After a ring reset in that window, the clk side sees the request fall within a few ``clk`` cycles, long before the reset ends and a new write can arrive. The status snapshot crosses the other way. On its request the ``clk`` side copies both counters into a holding register and raises its acknowledge, and the ring side loads ``CONFLICTS`` and ``SATURATIONS`` from the holding register when it sees the acknowledge, while the holding register is stable.
+The configuration registers hold no reset, so that both resets leave them as software wrote them. The apply copy reads them directly into the ``clk`` domain without synchronizers. This is safe because writes to them are ignored from the ``APPLY`` write until the handshake ends, so their values are stable while the copy can take place. After a ring reset in that window, the clk side sees the request fall within a few ``clk`` cycles, long before the reset ends and a new write can arrive. The status snapshot crosses the other way. On its request the ``clk`` side copies both counters into a holding register, sets a completed flag and raises its acknowledge, and the ring side loads ``CONFLICTS`` and ``SATURATIONS`` from the holding register when it sees the acknowledge with the flag set. The flag clears only while the request is low, and an acknowledge without a copy after ``rst_n`` leaves it as it was, so the flag and the holding register are stable while the ring side can take an acknowledge of its request.
 
 Configuration apply
 -------------------
@@ -357,7 +357,7 @@ The armed flop handles a request that is found high after ``rst_n``. Such a requ
 Resets
 ------
 
-Each domain has one ``dmp_reset_sync`` at the top, two flops that sample the pin. They have no reset themselves, are kept off the scan chains and are bypassed in ``scan_mode``. The top registers the synchronized reset, and that register drives the top's logic and the lanes' reset pins. Each lane registers it again at its edge. Every flop has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset. The minimum reset lengths and the outcome of each reset alone and together are given in :doc:`interface`.
+Each domain has one ``dmp_reset_sync`` at the top, two flops that sample the pin. They have no reset themselves, are kept off the scan chains and are bypassed in ``scan_mode``. The top registers the synchronized reset, and that register drives the top's logic and the lanes' reset pins. Each lane registers it again at its edge. The flops behind ``eq_ready``, ``cw_valid``, ``ring_out_valid`` and each ring stop's output clear one cycle earlier, from the synchronizer's output at the top and from the reset pin in a lane, so that no port transfers while the logic behind it is in reset. Every flop has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset. The minimum reset lengths and the outcome of each reset alone and together are given in :doc:`interface`.
 
 Size
 ----
