@@ -73,7 +73,8 @@
       "+test=ring",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=reset_both +seed=4"
+      "+test=reset_both +seed=4",
+      "+test=reset_ports,drain_gap,three_beat,apply_after_reset,cut_symbol,snapshot_reset"
     ],
     "instance": "dut.u_lane0"
   },

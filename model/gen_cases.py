@@ -231,10 +231,11 @@ class Case:
     # traffic
 
     def symbol(self, context, rbs, profile=0, cw_first=False, cw_last=False,
-               values=None, reserved=False, length=None):
+               values=None, reserved=False, length=None, gaps=None):
         """Send one OFDM symbol over the given RBs and return its data RE count.
 
         With length, the symbol ends after that many slots, inside its last RB.
+        gaps maps a beat index to the idle cycles in front of that beat.
         """
         rng = self.random
         if cw_first and self.pending[context] is not None:
@@ -276,6 +277,8 @@ class Case:
                 rb1_ptrs=int(next_rb[1]),
                 reserved=rng.randrange(256) if reserved else 0,
             )
+            if gaps and index in gaps:
+                self.idle(gaps[index])
             res = [values(rng, settings.qm_code) for _ in beat]
             data.extend((i & 0xFFF, q & 0xFFF, s) for (i, q, s), slot in zip(res, beat) if not slot[3])
             while len(res) < LANES:
@@ -806,6 +809,103 @@ def corners():
     return case.write()
 
 
+def drain_gap():
+    """Symbols whose data REs reach the staging well before their last beat."""
+    case = Case("drain_gap", 150)
+    rng = case.random
+    case.configure({0: (make_cinit(rng), 2, 1), 1: (make_cinit(rng), 4, 1)}, {
+        0: (0x000, 0xFF0, NO_PTRS),
+        1: (ALL_HOLES, 0xF00, NO_PTRS),
+    })
+    even_odd = [(0, False), (1, False)]
+
+    # an even and an odd PRB, the last beat all holes, with input gaps in front of the later beats
+    for gaps in [{2: gap} for gap in range(13)] + [{1: 8}, {1: 4, 2: 4}, {1: 8, 2: 8}]:
+        case.wait_drain()
+        case.idle(30)
+        case.symbol(0, even_odd, cw_first=True, cw_last=True, gaps=gaps)
+    case.wait_drain()
+    case.idle(30)
+    for gap in (8, 3, 8, 12):
+        case.symbol(0, even_odd, cw_first=True, cw_last=True, gaps={2: gap})
+
+    # two odd PRBs and six to eight even PRBs with no gap, the last nine or more beats all holes
+    for evens in (6, 7, 8):
+        case.wait_drain()
+        case.idle(30)
+        rbs = [(1, False), (3, False)] + [(4 + 2 * index, False) for index in range(evens)]
+        case.symbol(1, rbs, profile=1, cw_first=True, cw_last=True)
+    for evens in (6, 8, 7):
+        rbs = [(1, False), (3, False)] + [(4 + 2 * index, False) for index in range(evens)]
+        case.symbol(1, rbs, profile=1, cw_first=evens == 6, cw_last=evens == 7)
+    case.symbol(0, even_odd, cw_first=True, cw_last=True)
+    return case.write()
+
+
+THREE_BEAT_RUNS = [(24, 1000, 14)] + [(slots, 500, 1) for slots in range(17, 24)]
+
+
+def three_beat():
+    """Three-beat symbols back to back in the reset configuration, a run for each size.
+
+    Codewords of one symbol start every symbol at lane 0, so that lane takes three REs of each.
+    """
+    case = Case("three_beat", 151)
+    for slots, symbols, codeword_symbols in THREE_BEAT_RUNS:
+        for index in range(symbols):
+            case.symbol(0, contiguous_rbs(0, 2), cw_first=index % codeword_symbols == 0,
+                        cw_last=(index + 1) % codeword_symbols == 0 or index == symbols - 1, length=slots)
+        case.wait_drain()
+    return case.write()
+
+
+APPLY_AFTER_RESET_TRIALS = 48
+
+
+def apply_after_reset():
+    """One apply of every context and the profiles per trial, then codeword starts of contexts 0 and k."""
+    case = Case("apply_after_reset", 152)
+    rng = case.random
+    for context in range(CONTEXTS):
+        case.write_context(context, make_cinit(rng), rng.randint(2, 5), 1)
+    for index in range(PROFILES):
+        case.write_profile(index, 0, 0, NO_PTRS)
+    for trial in range(APPLY_AFTER_RESET_TRIALS):
+        case.apply(0xFF, profiles=True)
+        case.symbol(0, contiguous_rbs(rng.randrange(40), 2), cw_first=True, cw_last=True)
+        case.symbol(1 + trial % 7, contiguous_rbs(rng.randrange(40), 2), cw_first=True, cw_last=True)
+        case.wait_drain()
+    return case.write()
+
+
+def cut_symbol():
+    """Traffic on eight contexts; each drain is followed by a 24-beat symbol that the testbench cuts."""
+    case = Case("cut_symbol", 153)
+    rng = case.random
+    case.configure({context: (make_cinit(rng), 1 + context % 5, 1 + context % 2) for context in range(CONTEXTS)},
+                   RESET_PROFILES)
+    contexts = list(range(CONTEXTS))
+    random_traffic(case, contexts, 24)
+    for _ in range(3):
+        case.wait_drain()
+        case.symbol(rng.choice([0, 2, 4, 6]), contiguous_rbs(rng.randrange(40), 16), cw_first=True)
+        random_traffic(case, contexts, 12)
+        case.wait_drain()
+        random_traffic(case, contexts, 24)
+    return case.write()
+
+
+SNAPSHOT_RESET_SYMBOLS = 240
+
+
+def snapshot_reset():
+    """Saturated one-RB codewords in the reset configuration, two for each snapshot trial."""
+    case = Case("snapshot_reset", 154)
+    for _ in range(SNAPSHOT_RESET_SYMBOLS):
+        case.symbol(0, contiguous_rbs(0, 1), cw_first=True, cw_last=True, values=full_scale_re)
+    return case.write(saturate_every_lane=True)
+
+
 def main():
     global CASE_DIR
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
@@ -824,6 +924,11 @@ def main():
     reset_phases("reset_both", 120)
     ring()
     corners()
+    drain_gap()
+    three_beat()
+    apply_after_reset()
+    cut_symbol()
+    snapshot_reset()
 
 
 if __name__ == "__main__":

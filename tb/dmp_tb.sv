@@ -40,6 +40,8 @@ module dmp_tb;
   localparam int STOP_BEATS = 1;
   localparam int STOP_MID_SYMBOL = 2;
   localparam int STOP_BOUNDARY = 3;
+  localparam int STOP_DRAIN = 4;
+  localparam int STOP_APPLY = 5;
 
   logic clk;
   logic rst_n;
@@ -103,6 +105,9 @@ module dmp_tb;
 
   // run settings
   string test_name;
+  string list_name;
+  bit first_in_list;
+  int split_at;
   string case_name;
   int unsigned seed;
   bit random_traffic;
@@ -148,6 +153,13 @@ module dmp_tb;
   int main_release_cycle;
   bit ready_seen_after_reset;
   bit expect_quiet_output;
+  int reset_grace;
+  bit cw_took;
+  int ready_low_limit;
+  int ready_low_cycles;
+  bit output_unchecked;
+  int unchecked_beats;
+  int unchecked_symbols;
 
   // ring-domain scoreboard
   int ring_cycle;
@@ -223,10 +235,10 @@ module dmp_tb;
       if (!rst_n) begin
         main_reset_edges = main_reset_edges + 1;
         hold_pending = 1'b0;
-        if (main_reset_edges > RESET_GRACE && eq_ready)
-          fail("eq_ready high while rst_n is low");
-        if (main_reset_edges > RESET_GRACE && cw_valid)
-          fail("cw_valid high while rst_n is low");
+        if (main_reset_edges > reset_grace && eq_ready)
+          fail($sformatf("eq_ready high at clk edge %0d of rst_n low", main_reset_edges));
+        if (main_reset_edges > reset_grace && cw_valid)
+          fail($sformatf("cw_valid high at clk edge %0d of rst_n low", main_reset_edges));
         ready_seen_after_reset = 1'b0;
         main_release_cycle = cycle;
       end else begin
@@ -252,6 +264,12 @@ module dmp_tb;
         end
         progress_cycle = cycle;
       end
+      if (rst_n && eq_valid && !eq_ready && cw_ready)
+        ready_low_cycles = ready_low_cycles + 1;
+      else
+        ready_low_cycles = 0;
+      if (ready_low_limit > 0 && ready_low_cycles > ready_low_limit)
+        fail($sformatf("eq_ready low for %0d cycles with a beat offered and cw_ready high", ready_low_cycles));
 
       // codeword port
       got = {cw_codeword_last, cw_codeword_first, cw_last, cw_first, cw_context, cw_qm, cw_count, cw_llr};
@@ -262,7 +280,7 @@ module dmp_tb;
           fail($sformatf("output beat %0d changed while waiting for cw_ready", out_index));
         if (cw_valid && expect_quiet_output)
           fail("cw_valid high after a reset before any new beat was taken");
-        if (cw_valid && cw_last && !hold_pending) begin
+        if (cw_valid && cw_last && !hold_pending && !output_unchecked) begin
           if (out_symbols >= in_symbols)
             fail($sformatf("last beat of symbol %0d offered before that symbol was taken", out_symbols));
           else if (cycle - in_symbol_cycle[out_symbols] > latency_max) begin
@@ -270,7 +288,12 @@ module dmp_tb;
             latency_symbol = out_symbols;
           end
         end
-        if (cw_valid && cw_ready) begin
+        if (cw_valid && cw_ready && output_unchecked) begin
+          unchecked_beats = unchecked_beats + 1;
+          if (cw_last)
+            unchecked_symbols = unchecked_symbols + 1;
+          progress_cycle = cycle;
+        end else if (cw_valid && cw_ready) begin
           if (out_index >= expected_length)
             fail($sformatf("unexpected output beat %0d (only %0d expected)", out_index, expected_length));
           want = expected[out_index];
@@ -288,6 +311,7 @@ module dmp_tb;
         hold_pending = cw_valid && !cw_ready;
         held_beat = got;
       end
+      cw_took = rst_n && cw_valid && cw_ready;
 
       // watchdog
       if (cycle - progress_cycle > WATCHDOG_CYCLES)
@@ -333,8 +357,8 @@ module dmp_tb;
       if (!ring_rst_n) begin
         ring_reset_edges = ring_reset_edges + 1;
         ring_half = 1'b0;
-        if (ring_reset_edges > RESET_GRACE && ring_out_valid)
-          fail("ring_out_valid high while ring_rst_n is low");
+        if (ring_reset_edges > reset_grace && ring_out_valid)
+          fail($sformatf("ring_out_valid high at ring_clk edge %0d of ring_rst_n low", ring_reset_edges));
       end else begin
         ring_reset_edges = 0;
         if (ring_out_valid) begin
@@ -460,6 +484,23 @@ module dmp_tb;
     end
   endtask
 
+  // the output has gone quiet: every beat offered is taken and cw_valid stays low for 100 cycles
+  localparam int QUIET_CYCLES = 100;
+  localparam int QUIET_LIMIT = 2000;
+
+  task automatic wait_quiet();
+    int start;
+    int quiet;
+    start = cycle;
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = cw_valid ? 0 : quiet + 1;
+      if (cycle - start > QUIET_LIMIT)
+        fail($sformatf("output still offered %0d cycles after the last beat was taken", QUIET_LIMIT));
+    end
+  endtask
+
   task automatic wait_all_expected();
     int start;
     start = cycle;
@@ -491,11 +532,15 @@ module dmp_tb;
           if (stop_mode == STOP_BOUNDARY && taken >= stop_count && command[257])
             return;
         end
+        OP_APPLY: begin
+          if (stop_mode == STOP_APPLY) begin
+            stim_pointer = stim_pointer - 1;
+            return;
+          end
+          apply(command[8:0]);
+        end
         OP_RING_WRITE: begin
           case_ring_writes();
-        end
-        OP_APPLY: begin
-          apply(command[8:0]);
         end
         OP_IDLE: begin
           drive_idle_data();
@@ -505,7 +550,12 @@ module dmp_tb;
           stall_until = cycle + int'(command[31:0]);
         end
         OP_WAIT_DRAIN: begin
-          wait_drain();
+          if (output_unchecked)
+            wait_quiet();
+          else
+            wait_drain();
+          if (stop_mode == STOP_DRAIN)
+            return;
         end
         OP_SNAPSHOT: begin
           snapshot(int'(command[3:0]));
@@ -860,10 +910,14 @@ module dmp_tb;
 
   // resets
   task automatic pulse_main_reset();
+    main_reset_pulse(MAIN_RESET_CYCLES);
+  endtask
+
+  task automatic main_reset_pulse(input int cycles);
     next_falling_clk();
     rst_n = 1'b0;
     expect_quiet_output = 1'b1;
-    repeat (MAIN_RESET_CYCLES)
+    repeat (cycles)
       next_falling_clk();
     rst_n = 1'b1;
     context_clean = '0;
@@ -1675,6 +1729,402 @@ module dmp_tb;
       fail($sformatf("STATUS reads 0x%04h at the end, expected 0x0000", status));
   endtask
 
+  // port resets under full traffic
+  // The ports must be low from the fourth edge of their reset, the one after the reset register of
+  // their domain has asserted, so that no transfer is taken while the logic behind them is in reset.
+  task automatic main_reset_in_traffic(input string phase, input int beats);
+    run_stim(STOP_BEATS, beats);
+    if (!eq_took || !cw_took)
+      fail("both ports must transfer in the cycle before rst_n falls");
+    rst_n = 1'b0;
+    expect_quiet_output = 1'b1;
+    offer_next_beat();
+    end_main_reset();
+    start_phase(phase);
+  endtask
+
+  task automatic ring_reset_in_traffic(input int cut);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    int packets_before;
+    int index;
+    ring_lock();
+    @(negedge ring_clk);
+    index = 0;
+    while (index < cut || ring_rst_n == 1'b0 || index % 2 == 1) begin
+      if (index == cut) begin
+        if (!ring_out_valid)
+          fail("ring_out_valid must be high in the ring cycle before ring_rst_n falls");
+        ring_rst_n = 1'b0;
+      end
+      if (index == cut + RING_RESET_CYCLES)
+        ring_rst_n = 1'b1;
+      ring_in_valid = 1'b1;
+      ring_in_data = index % 2 == 0 ? make_header(LANES, 1'b0, ADDRESS_LANE_STATUS) : 16'(next_random());
+      @(negedge ring_clk);
+      index = index + 1;
+    end
+    ring_idle_data();
+    if (!ring_rst_n)
+      ring_rst_n = 1'b1;
+    repeat (RING_TIMEOUT) @(negedge ring_clk);
+    if (ring_half)
+      fail("half a packet left the ring after ring_rst_n");
+    packets_before = ring_packets;
+    ring_send_now(make_header(0, 1'b0, ADDRESS_INFO), 16'(next_random()));
+    ring_receive(packets_before, header_back, data_back);
+    ring_unlock();
+    check_header(make_header(0, 1'b0, ADDRESS_INFO), header_back);
+    if (data_back != INFO_VALUE)
+      fail($sformatf("INFO reads 0x%04h after ring_rst_n in traffic", data_back));
+  endtask
+
+  task automatic test_reset_ports();
+    logic [15:0] value;
+    reset_grace = RESET_GRACE - 1;
+    load_case("reset_main_a");
+    main_reset_in_traffic("reset_main_b", stim_beats / 2);
+    main_reset_in_traffic("reset_main_b", stim_beats / 3);
+    main_reset_in_traffic("reset_main_b", 2 * stim_beats / 3);
+    finish_case();
+
+    // ring packets back to back, cut at a header and at a data word
+    ring_read(0, ADDRESS_INFO, value);
+    for (int cut = 0; cut < 4; cut++)
+      ring_reset_in_traffic(2 * ring_latency + 8 + cut);
+    reset_grace = RESET_GRACE;
+  endtask
+
+  // symbols whose data REs reach the staging long before their last beat
+  task automatic test_drain_gap();
+    random_traffic = 1'b0;
+    test_plain("drain_gap");
+  endtask
+
+  // runs of three-beat symbols, each from an empty block. A symbol of 17 to 24 slots cannot reach the
+  // figure in slots a cycle, so beats a cycle times eight is held to it.
+  localparam real THREE_BEAT_BOUND = 7.975;
+
+  task automatic test_three_beat();
+    int beats_out;
+    int slots;
+    real slot_rate;
+    real input_rate;
+    real output_rate;
+    load_case("three_beat");
+    random_traffic = 1'b0;
+    stall_free = 1'b1;
+    while (stim_pointer < stim_length) begin
+      reset_measurements();
+      beats_out = out_index;
+      slots = int'(stim[stim_pointer][269:266]);
+      run_stim(STOP_DRAIN, 0);
+      beats_out = out_index - beats_out;
+      slot_rate = real'(slots_taken) / real'(last_take_cycle - first_take_cycle + 1);
+      input_rate = 8.0 * real'(beats_taken) / real'(last_take_cycle - first_take_cycle + 1);
+      output_rate = 8.0 * real'(beats_out) / real'(last_out_cycle - first_out_cycle + 1);
+      slots = slots_taken / in_symbols;
+      $display("three_beat: %0d symbols of %0d slots, %.3f REs a cycle, beats a cycle x 8 %.3f in and %.3f out",
+               in_symbols, slots, slot_rate, input_rate, output_rate);
+      if (input_rate < THREE_BEAT_BOUND)
+        fail($sformatf("symbols of %0d slots taken at %.3f beats a cycle x 8, below %.3f", slots, input_rate,
+                       THREE_BEAT_BOUND));
+      if (output_rate < THREE_BEAT_BOUND)
+        fail($sformatf("symbols of %0d slots delivered at %.3f beats a cycle x 8, below %.3f", slots,
+                       output_rate, THREE_BEAT_BOUND));
+      in_symbols = 0;
+      out_symbols = 0;
+    end
+    wait_all_expected();
+    if (out_index != expected_length)
+      fail($sformatf("%0d output beats, expected %0d", out_index, expected_length));
+  endtask
+
+  // an apply of every context and the profiles whose request meets the start-state loads after rst_n
+  localparam int APPLY_AFTER_RESET_SHIFTS = 12;
+
+  task automatic apply_entering_after_reset(input int shift, input int falling_edges);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    int packets_before;
+    handshake_lock();
+    ring_lock();
+    @(negedge ring_clk);
+    repeat (shift) @(negedge clk);
+    pulse_main_reset();
+    repeat (falling_edges) @(negedge ring_clk);
+    packets_before = ring_packets;
+    ring_send_now(make_header(0, 1'b1, ADDRESS_APPLY), 16'h01FF);
+    ring_receive(packets_before, header_back, data_back);
+    ring_unlock();
+    check_header(make_header(0, 1'b1, ADDRESS_APPLY), header_back);
+    wait_apply_done();
+    handshake_unlock();
+    if (last_status != 16'h0000)
+      fail($sformatf("STATUS reads 0x%04h after an apply written after rst_n, expected 0x0000", last_status));
+  endtask
+
+  task automatic apply_before_short_reset(input int offset);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    int packets_before;
+    handshake_lock();
+    ring_lock();
+    @(negedge ring_clk);
+    packets_before = ring_packets;
+    fork
+      ring_send_now(make_header(0, 1'b1, ADDRESS_APPLY), 16'h01FF);
+      begin
+        repeat (offset) @(negedge clk);
+        pulse_main_reset();
+      end
+    join
+    ring_receive(packets_before, header_back, data_back);
+    ring_unlock();
+    check_header(make_header(0, 1'b1, ADDRESS_APPLY), header_back);
+    wait_apply_done();
+    handshake_unlock();
+
+    // a request found high when rst_n ends is acknowledged without a copy, and software applies again
+    if (last_status[1])
+      apply(9'h1FF);
+    if (last_status != 16'h0000)
+      fail($sformatf("STATUS reads 0x%04h after the apply that follows rst_n, expected 0x0000", last_status));
+  endtask
+
+  task automatic test_apply_after_reset();
+    int trial;
+    load_case("apply_after_reset");
+    run_stim(STOP_APPLY, 0);
+    trial = 0;
+    while (stim_pointer < stim_length) begin
+      if (stim[stim_pointer][319:316] != OP_APPLY || stim[stim_pointer][8:0] != 9'h1FF)
+        fail($sformatf("case %s: command %0d is not an apply of every context and the profiles", case_name,
+                       stim_pointer));
+      stim_pointer = stim_pointer + 1;
+      if (trial < 2 * APPLY_AFTER_RESET_SHIFTS)
+        apply_entering_after_reset(trial % APPLY_AFTER_RESET_SHIFTS, 1 + trial / APPLY_AFTER_RESET_SHIFTS);
+      else
+        apply_before_short_reset(4 * (trial - 2 * APPLY_AFTER_RESET_SHIFTS));
+      context_clean = '1;
+      profiles_clean = 1'b1;
+      run_stim(STOP_APPLY, 0);
+      trial = trial + 1;
+    end
+    if (trial != 4 * APPLY_AFTER_RESET_SHIFTS)
+      fail($sformatf("case %s holds %0d applies, the run needs %0d", case_name, trial,
+                     4 * APPLY_AFTER_RESET_SHIFTS));
+    wait_all_expected();
+    if (out_index != expected_length)
+      fail($sformatf("%0d output beats, expected %0d", out_index, expected_length));
+  endtask
+
+  // symbols cut short by the next sym_first
+  // With cw_ready high and no apply, eq_ready may stay low at most for the 72-cycle start-state wait
+  // of a codeword start and the 22-cycle latency together, rounded up.
+  localparam int CUT_READY_LOW_LIMIT = 100;
+
+  function automatic int symbols_before(input int pointer);
+    int count;
+    count = 0;
+    for (int index = 0; index < pointer; index++)
+      if (stim[index][319:316] == OP_BEAT && stim[index][257])
+        count = count + 1;
+    return count;
+  endfunction
+
+  function automatic int expected_after_symbols(input int symbols);
+    int count;
+    int index;
+    count = 0;
+    index = 0;
+    while (count < symbols && index < expected_length) begin
+      if (expected[index][491])
+        count = count + 1;
+      index = index + 1;
+    end
+    return index;
+  endfunction
+
+  // the first beats of the next symbol go out, the rest of it is dropped from the stream
+  task automatic send_cut_symbol(input int beats);
+    int sent;
+    if (stim[stim_pointer][319:316] != OP_BEAT || !stim[stim_pointer][256])
+      fail($sformatf("case %s: no symbol to cut at command %0d", case_name, stim_pointer));
+    sent = 0;
+    while (sent < beats) begin
+      if (stim[stim_pointer][257])
+        fail($sformatf("case %s: the symbol to cut has only %0d beats", case_name, sent + 1));
+      send_beat(stim[stim_pointer]);
+      stim_pointer = stim_pointer + 1;
+      sent = sent + 1;
+    end
+    while (!stim[stim_pointer][257])
+      stim_pointer = stim_pointer + 1;
+    stim_pointer = stim_pointer + 1;
+  endtask
+
+  task automatic test_cut_symbol();
+    int cut_beats [0:2];
+    int legal_symbols;
+    int index;
+    cut_beats = '{6, 7, 8};
+    load_case("cut_symbol");
+    random_traffic = 1'b0;
+    ready_low_limit = CUT_READY_LOW_LIMIT;
+    run_stim(STOP_DRAIN, 0);
+    for (int cut = 0; cut < 3; cut++) begin
+      if (stim_pointer >= stim_length)
+        fail({"case ", case_name, " is too short"});
+
+      // the cut symbol and the legal symbols behind it, whose LLRs are undefined
+      output_unchecked = 1'b1;
+      unchecked_beats = 0;
+      unchecked_symbols = 0;
+      send_cut_symbol(cut_beats[cut]);
+      legal_symbols = 0;
+      index = stim_pointer;
+      while (index < stim_length && stim[index][319:316] != OP_WAIT_DRAIN) begin
+        if (stim[index][319:316] == OP_BEAT && stim[index][257])
+          legal_symbols = legal_symbols + 1;
+        index = index + 1;
+      end
+      run_stim(STOP_DRAIN, 0);
+      $display("cut_symbol: %0d of 24 beats, then %0d symbols: %0d beats and %0d last beats out", cut_beats[cut],
+               legal_symbols, unchecked_beats, unchecked_symbols);
+      if (unchecked_symbols < legal_symbols)
+        fail($sformatf("%0d last beats out for the %0d symbols after a cut at beat %0d", unchecked_symbols,
+                       legal_symbols, cut_beats[cut]));
+
+      // back in step: new codewords on every context, checked beat for beat
+      output_unchecked = 1'b0;
+      in_symbols = 0;
+      out_symbols = 0;
+      out_index = expected_after_symbols(symbols_before(stim_pointer));
+      run_stim(STOP_DRAIN, 0);
+    end
+    wait_all_expected();
+    if (out_index != expected_length)
+      fail($sformatf("%0d output beats, expected %0d", out_index, expected_length));
+    ready_low_limit = 0;
+  endtask
+
+  // snapshots met by rst_n at every clk offset around the acknowledge, with resets of three lengths.
+  // Whether the copy was made depends only on where the reset starts, so a copy that one length loads
+  // must be loaded with every length. A snapshot whose completed falls again inside the ring side's
+  // acknowledge window loses it with short resets only.
+  localparam int SNAPSHOT_FIRST_OFFSET = 56;
+  localparam int SNAPSHOT_OFFSETS = 40;
+  int snapshot_lengths [0:2] = '{16, 22, 64};
+
+  task automatic snapshot_cut_by_reset(input int lane, input int offset, input int length,
+                                       output logic [15:0] count);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    int packets_before;
+    handshake_lock();
+    ring_lock();
+    @(negedge ring_clk);
+    packets_before = ring_packets;
+    fork
+      ring_send_now(make_header(1 + lane, 1'b1, ADDRESS_SNAPSHOT), 16'(next_random()));
+      begin
+        repeat (offset) @(negedge clk);
+        main_reset_pulse(length);
+      end
+    join
+    ring_receive(packets_before, header_back, data_back);
+    ring_unlock();
+    check_header(make_header(1 + lane, 1'b1, ADDRESS_SNAPSHOT), header_back);
+    wait_snapshot_done(lane);
+    handshake_unlock();
+    ring_read(1 + lane, ADDRESS_SATURATIONS, count);
+  endtask
+
+  task automatic test_snapshot_reset();
+    logic [15:0] first_count;
+    logic [15:0] cut_count;
+    bit copied [0:2];
+    load_case("snapshot_reset");
+    random_traffic = 1'b0;
+    for (int offset = SNAPSHOT_FIRST_OFFSET; offset < SNAPSHOT_FIRST_OFFSET + SNAPSHOT_OFFSETS; offset++) begin
+      for (int length_index = 0; length_index < 3; length_index++) begin
+        if (stim_pointer >= stim_length)
+          fail({"case ", case_name, " is too short"});
+
+        // the count at a first snapshot, then twice that count at the one met by rst_n
+        run_stim(STOP_BOUNDARY, 1);
+        wait_drain();
+        snapshot(0);
+        ring_read(1, ADDRESS_SATURATIONS, first_count);
+        if (first_count == 16'd0)
+          fail("lane 0 counted no saturated RE");
+        run_stim(STOP_BOUNDARY, 1);
+        wait_drain();
+        snapshot_cut_by_reset(0, offset, snapshot_lengths[length_index], cut_count);
+        if (cut_count != first_count && cut_count != 2 * first_count && cut_count != 16'd0)
+          fail($sformatf("SATURATIONS reads %0d after a snapshot met by rst_n, expected %0d, %0d or 0", cut_count,
+                         first_count, 2 * first_count));
+        copied[length_index] = cut_count == 2 * first_count;
+      end
+      $display("snapshot_reset: rst_n %0d clk cycles after the write: copy loaded %0d %0d %0d", offset,
+               copied[0], copied[1], copied[2]);
+      for (int length_index = 0; length_index < 3; length_index++)
+        if (copied[length_index] != (copied[0] | copied[1] | copied[2]))
+          fail($sformatf("rst_n %0d clk cycles after a SNAPSHOT write: the copy is loaded with one reset length and lost with %0d cycles",
+                         offset, snapshot_lengths[length_index]));
+    end
+  endtask
+
+  // both resets and a clean scoreboard between the runs of a list
+  task automatic restart_block();
+    ring_lock();
+    fork
+      pulse_main_reset();
+      pulse_ring_reset();
+    join
+    ring_unlock();
+    repeat (READY_AFTER_RESET) @(negedge clk);
+    in_symbols = 0;
+    out_symbols = 0;
+    out_index = 0;
+    expected_length = 0;
+    hold_pending = 1'b0;
+    stall_until = 0;
+    stall_free = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      saturations_seen[lane] = 0;
+    reset_measurements();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "modes": begin
+        test_plain("modes");
+        test_corners();
+      end
+      "saturation": test_saturation();
+      "stalls": begin
+        test_plain("stalls");
+        test_records();
+      end
+      "apply": test_plain("apply");
+      "ring": test_ring();
+      "reset_main": test_reset_main();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "reset_ports": test_reset_ports();
+      "drain_gap": test_drain_gap();
+      "three_beat": test_three_beat();
+      "apply_after_reset": test_apply_after_reset();
+      "cut_symbol": test_cut_symbol();
+      "snapshot_reset": test_snapshot_reset();
+      default: fail({"unknown run ", test_name});
+    endcase
+  endtask
+
   // power-up and run selection
   // the design's assertions are off from power-up, where its flops hold arbitrary values, until the
   // reset has been held long enough to load every reset register
@@ -1694,6 +2144,13 @@ module dmp_tb;
     main_release_cycle = 0;
     ready_seen_after_reset = 1'b1;
     expect_quiet_output = 1'b0;
+    reset_grace = RESET_GRACE;
+    cw_took = 1'b0;
+    ready_low_limit = 0;
+    ready_low_cycles = 0;
+    output_unchecked = 1'b0;
+    unchecked_beats = 0;
+    unchecked_symbols = 0;
     ring_busy = 1'b0;
     ring_reset_edges = 0;
     ring_half = 1'b0;
@@ -1766,25 +2223,20 @@ module dmp_tb;
     $display("run %s, seed %0d, clk period %.4f ns, ring clock phase %.2f ns", test_name, seed, period_ns,
              ring_phase_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "modes": begin
-        test_plain("modes");
-        test_corners();
-      end
-      "saturation": test_saturation();
-      "stalls": begin
-        test_plain("stalls");
-        test_records();
-      end
-      "apply": test_plain("apply");
-      "ring": test_ring();
-      "reset_main": test_reset_main();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      default: fail({"unknown run ", test_name});
-    endcase
+    // a list separated by commas runs its tests in turn, with both resets between them
+    list_name = test_name;
+    first_in_list = 1'b1;
+    while (list_name.len() > 0) begin
+      split_at = 0;
+      while (split_at < list_name.len() && list_name[split_at] != ",")
+        split_at = split_at + 1;
+      test_name = list_name.substr(0, split_at - 1);
+      list_name = split_at < list_name.len() ? list_name.substr(split_at + 1, list_name.len() - 1) : "";
+      if (!first_in_list)
+        restart_block();
+      first_in_list = 1'b0;
+      run_test();
+    end
 
     $display("run %s: %0d cycles, %0d beats in, %0d beats out", test_name, cycle, beats_taken, out_index);
     $display("FIGURE cycles %0d", cycle);
