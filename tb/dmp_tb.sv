@@ -1730,7 +1730,7 @@ module dmp_tb;
   endtask
 
   // port resets under full traffic
-  // The ports must be low from the fourth edge of their reset, the one after the reset register of
+  // the ports must be low from the fourth edge of their reset, the one after the reset register of
   // their domain has asserted, so that no transfer is taken while the logic behind them is in reset.
   task automatic main_reset_in_traffic(input string phase, input int beats);
     run_stim(STOP_BEATS, beats);
@@ -1817,7 +1817,6 @@ module dmp_tb;
     while (stim_pointer < stim_length) begin
       reset_measurements();
       beats_out = out_index;
-      slots = int'(stim[stim_pointer][269:266]);
       run_stim(STOP_DRAIN, 0);
       beats_out = out_index - beats_out;
       slot_rate = real'(slots_taken) / real'(last_take_cycle - first_take_cycle + 1);
@@ -1920,7 +1919,7 @@ module dmp_tb;
   endtask
 
   // symbols cut short by the next sym_first
-  // With cw_ready high and no apply, eq_ready may stay low at most for the 72-cycle start-state wait
+  // with cw_ready high and no apply, eq_ready may stay low at most for the 72-cycle start-state wait
   // of a codeword start and the 22-cycle latency together, rounded up.
   localparam int CUT_READY_LOW_LIMIT = 100;
 
@@ -2010,7 +2009,7 @@ module dmp_tb;
   endtask
 
   // snapshots met by rst_n at every clk offset around the acknowledge, with resets of three lengths.
-  // Whether the copy was made depends only on where the reset starts, so a copy that one length loads
+  // whether the copy was made depends only on where the reset starts, so a copy that one length loads
   // must be loaded with every length. A snapshot whose completed falls again inside the ring side's
   // acknowledge window loses it with short resets only.
   localparam int SNAPSHOT_FIRST_OFFSET = 56;
