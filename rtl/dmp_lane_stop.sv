@@ -131,6 +131,10 @@ module dmp_lane_stop (
   // the held counts are stable from before the acknowledge rose
   assign snapshot_load = snapshot_acknowledged & snapshot_completed;
 
+  // completed crosses unsynchronized, so it must hold while an acknowledge can qualify it
+  snapshot_completed_held: assert property (@(posedge clk) disable iff (reset)
+    snapshot_acknowledged |-> $stable(snapshot_completed));
+
   dmp_clock_gate u_snapshot_gate (
     .clk     (clk),
     .enable  (snapshot_load),
