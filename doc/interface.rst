@@ -555,7 +555,7 @@ Bank. The lane packs two REs a word and writes the words in order into its bank 
    * - 127:64
      - the later RE, in the same format
 
-Push. The lane reads each word once it is written and pushes it to the top with ``word_valid`` while it holds a credit. It starts with four credits, spends one a push and regains one for each cycle with ``word_credit``. The top never refuses a pushed word. ``bank_ready`` is high while at least 32 words of the bank are free, which covers every RE that can be in flight when the top sees it fall.
+Push. The lane reads each word once it is written and pushes it to the top with ``word_valid`` while it holds a credit. It starts with four credits, spends one a push and regains one for each cycle with ``word_credit``. A credit that arrives on ``word_credit`` in cycle T can be spent on a read in cycle T + 1, whose word leaves with ``word_valid`` in cycle T + 3. The top never refuses a pushed word. ``bank_ready`` is high while at least 32 words of the bank are free, which covers every RE that can be in flight when the top sees it fall.
 
 Scan
 ----

@@ -187,15 +187,16 @@ A stream of one-beat symbols, which no allocation of whole RBs produces, would w
 Credits
 ~~~~~~~
 
-The lane reads the oldest written and unread word in L7 whenever it holds a credit, and the word leaves the read register in L8 with ``word_valid``. The top's staging holds four words per lane, and the lane starts with four credits. A credit spent on a read passes through these stages:
+The lane reads the oldest written and unread word in L7 whenever it holds a credit, and the word leaves the read register in L8 with ``word_valid``. The top's staging holds four words per lane, and the lane starts with four credits. A credit spent on a read comes back through these cycles:
 
-#. L7, read issued and credit spent,
-#. L8, read register,
-#. D0, the word is held in the staging and the drain takes it,
-#. the top's ``word_credit`` register,
-#. the lane's ``word_credit`` input flop, which returns the credit to the counter.
+#. L7, the read is issued and the credit spent,
+#. L8, the SRAM delivers the word into the read register,
+#. D0, ``word_valid`` is high and the staging writes the word,
+#. D1, the drain takes the word's earlier RE, and its later one in a following cycle,
+#. the top's ``word_credit`` register, set in the cycle after the drain takes the word's last RE,
+#. the lane's ``word_credit`` input flop, whose credit a read can spend in the same cycle.
 
-The credit can be spent again in the next cycle. The loop is therefore five cycles, and four credits allow 0.8 words per cycle. The highest sustained demand is two words in three cycles (0.67, from three-beat symbols), and long symbols need one word in two cycles. A station on the word or credit path adds a cycle to the loop. One station brings the loop to 0.67 words per cycle, which still meets the worst demand, and a second one would need deeper staging and more credits.
+A half word is taken with one RE, so its credit is spent again five cycles after it was spent, and a full word's six cycles after. A lane receives at most one RE per beat. A symbol of b beats therefore brings a lane at most b div 2 full words and, for odd b, one half word, which keep (6 (b div 2) + 5 (b mod 2)) / b credits busy on average. This is 3 for two-beat symbols, 3.67 for three-beat symbols (a full and a half word in three cycles, 0.67 words per cycle), 3.5 for four and 3.4 for five, and it tends to 3 for long symbols. Four credits cover the highest demand with a third of a credit to spare, and the staging needs one word for each credit, since every word in it holds one. A station on the word or credit path adds a cycle to both loops. With one, three-beat symbols would hold (7 + 6) / 3 = 4.33 credits, so a station needs a fifth credit and a fifth staging word per lane.
 
 Bank space and eq_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +308,7 @@ Pipeline and latency
      - top, east end
      - packing, output register
 
-A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. The testbench measures 18 cycles on the RTL of ``top-rtl-13c`` (``latency_cycles`` of ``+test=latency``), three more than this table gives. Against the limit of 22 cycles, the measured 18 leave four cycles for spine stations and the write queue together. The RTL has none, because the port budgets below carry each spine wire in one cycle, and the credit loop allows at most one on the word and credit paths.
+A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. The testbench measures 18 cycles on the RTL of ``top-rtl-13c`` (``latency_cycles`` of ``+test=latency``), three more than this table gives. Against the limit of 22 cycles, the measured 18 leave four cycles for spine stations and the write queue together. The RTL has none, because the port budgets below carry each spine wire in one cycle, and a station on the word or credit path would need a fifth credit (see Credits).
 
 The table's cycle count holds for every symbol with ``cw_ready`` high and no bank conflict, with two exceptions. An apply copy takes one cycle of T1 at a symbol boundary, which adds one cycle to the symbols behind it. A codeword's first symbol of three beats or fewer that reaches T1 while its context's loads are outstanding waits for them, up to eight cycles per masked context and 64 in all, and that wait adds to its latency.
 

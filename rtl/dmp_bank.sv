@@ -73,7 +73,9 @@ module dmp_bank (
 
   assign candidate = (occupancy != 2'd0) ? queue[head] : {new_later, new_earlier};
   assign candidate_valid = (occupancy != 2'd0) | new_valid;
-  assign read_request = (credits != 3'd0) & unread;
+  // a returned credit is spent in the cycle it arrives, which keeps three-beat symbols at full rate on
+  // four credits
+  assign read_request = ((credits != 3'd0) | credit) & unread;
   assign same_bank = read_pointer[1:0] == write_pointer[1:0];
 
   // the read goes first, except when the queue is full, so that no word is lost
@@ -239,7 +241,7 @@ module dmp_bank (
 
   // internal invariants
   queue_no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && occupancy == 2'd2));
-  push_needs_credit: assert property (@(posedge clk) disable iff (reset) !(read_issue && credits == 3'd0));
+  push_needs_credit: assert property (@(posedge clk) disable iff (reset) !(read_issue && credits == 3'd0 && !credit));
   credits_in_range: assert property (@(posedge clk) disable iff (reset) credits <= 3'd4);
   bank_no_overrun: assert property (@(posedge clk) disable iff (reset) used <= 11'd1024);
   re_taken: assert property (@(posedge clk) disable iff (reset) !(llr_valid && !half_load && !new_valid));
