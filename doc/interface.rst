@@ -259,7 +259,7 @@ A beat is taken in each cycle in which ``cw_valid`` and ``cw_ready`` are both hi
 
 Each symbol is delivered as one or more beats in the order the symbols were taken at the equalizer port, over all contexts. A beat holds the next ``cw_count`` positions of the symbol's codeword, P to P + ``cw_count`` - 1. Every beat but the symbol's last holds eight REs, so a symbol may start at any position. Slot i holds position P + i, and its Qm LLRs lie in ``cw_llr`` bits [6 Qm i + 6 j + 5 : 6 Qm i + 6 j] for LLR j, two's complement. All bits above the last slot in use are zero.
 
-A symbol without data REs (a DMRS symbol without data, say) is delivered as one beat with ``cw_count`` = 0 and ``cw_llr`` zero, so that the codeword marks are never lost.
+A beat with ``cw_count`` = 0 is the one beat of a symbol without data REs (a DMRS symbol without data, say), with ``cw_llr`` zero, so that the codeword marks are never lost. The beats of a symbol do not depend on gaps in its input or on beats of holes alone at its end.
 
 .. list-table:: Output side-band, constant over a beat
    :header-rows: 1

@@ -79,7 +79,7 @@ Two FIFOs of 32 entries carry each symbol to the drain:
 - a start record, written on the symbol's first beat, with the context, the start lane (pos3 at the start of the symbol, after a ``cw_first`` clear), Qm / 2, ``cw_first`` and ``cw_last``,
 - a count record, written on the symbol's last beat, with the symbol's data RE count (14 bits, up to 13,104).
 
-The record path from T1 to the drain is much shorter than the RE path through a lane. A symbol's count record is therefore present before its final RE reaches the staging, and the drain asserts this.
+The tagger also passes its running count of the data REs of the symbol in T2 (``symbol_count``) to a register in the drain. The record path from T1 to the drain is much shorter than the RE path through a lane. Both records of a symbol are therefore present before any RE of the next symbol reaches the staging, and the running count includes each RE several cycles before the RE reaches the staging. The count record follows the symbol's last beat, which can come any number of cycles after the symbol's last data RE, when ``eq_valid`` is low inside the symbol or the symbol ends in beats of holes alone. The drain therefore does not rely on a symbol's count record being present when the symbol's last REs reach the staging.
 
 Codeword contexts
 -----------------
@@ -232,11 +232,11 @@ The staging keeps a FIFO of four words per lane at the spine's east end. Its rea
 
 The current symbol is given by the head start record. With e REs of the symbol already sent and start lane s0, slot i of the next beat comes from the head of lane (s0 + e + i) mod 8. The drain sends a beat under these rules:
 
-- while the symbol's count record is absent, a full beat of eight once all eight heads are present,
+- while the symbol's count record is absent, a full beat of eight once all eight heads are present and the running count exceeds e + 8, so that an RE is left for the symbol's last beat,
 - once the count record is present, a beat of n = min(8, count - e) REs once the heads of slots 0 to n - 1 are present, the symbol's last beat being the one where n = count - e,
 - for a symbol with a count of zero, one beat with ``cw_count`` = 0, ``cw_first`` and ``cw_last`` set and ``cw_llr`` zero.
 
-Both records are popped after the symbol's last beat. A head RE whose last flag is set is taken only while the count record is present, and the drain asserts this. ``cw_first`` marks a symbol's first beat, and ``cw_codeword_first`` and ``cw_codeword_last`` repeat the start record's codeword marks on every beat of the symbol. A symbol can start at any position, and the rotation by (s0 + e) mod 8 is general.
+A symbol's last full beat thus waits for its count record whenever the tagger has not yet counted a later RE of the symbol. A beat without REs is sent only for a symbol with a count of zero, and the drain asserts this. In streaming traffic the running count is far enough ahead that no beat waits. The count record reaches the drain a few cycles after the symbol's last beat is taken, sooner than the REs of that beat would reach the staging, so a wait does not lengthen the symbol's latency. A record that arrives while the symbol is being sent is captured and subtracted over two cycles, and a beat in between is sent only if the count leaves REs after it. Both records are popped after the symbol's last beat. A head RE whose last flag is set was written after the symbol's last beat, so it is taken only while the count record is present, and the drain asserts this. ``cw_first`` marks a symbol's first beat, and ``cw_codeword_first`` and ``cw_codeword_last`` repeat the start record's codeword marks on every beat of the symbol. A symbol can start at any position, and the rotation by (s0 + e) mod 8 is general.
 
 Output
 ------

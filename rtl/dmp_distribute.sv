@@ -21,7 +21,8 @@ module dmp_distribute #(
   output logic                   start_push,
   output logic [10:0]            start_record,
   output logic                   count_push,
-  output logic [13:0]            count_record
+  output logic [13:0]            count_record,
+  output logic [13:0]            symbol_count
 );
 
   logic [LANES-1:0]                  data;
@@ -31,7 +32,6 @@ module dmp_distribute #(
   logic [2:0]                        current_position;
   logic [2:0]                        start_position;
   logic [2:0]                        next_position;
-  logic [13:0]                       symbol_count;
   logic [13:0]                       count_now;
   logic [LANES-1:0]                  owed;
   logic [LANES-1:0]                  owed_now;

@@ -11,6 +11,7 @@ module dmp_drain #(
   input  logic [13:0]            count_second,
   input  logic [5:0]             count_count,
   output logic                   count_pop,
+  input  logic [13:0]            symbol_count,
   input  logic [LANES-1:0]       head_valid,
   input  logic [LANES-1:0][59:0] head_llr,
   input  logic [LANES-1:0]       head_last,
@@ -42,6 +43,8 @@ module dmp_drain #(
   logic [3:0]             size;
   logic                   last;
   logic [LANES-1:0]       need;
+  logic [13:0]            counted;
+  logic                   ahead;
 
   logic                   start_present;
   logic                   count_present;
@@ -59,6 +62,9 @@ module dmp_drain #(
   logic [3:0]             size_next;
   logic                   last_next;
   logic [LANES-1:0]       need_next;
+  logic [13:0]            bound;
+  logic [13:0]            margin;
+  logic                   ahead_next;
   logic [LANES-1:0][59:0] slot;
   logic [4:0][60*LANES-1:0] packed_by_code;
   logic [60*LANES-1:0]    packed_llr;
@@ -85,7 +91,7 @@ module dmp_drain #(
   assign count_second_present = (count_count > 6'd1);
 
   // beat decision, from registered lane masks so that the loop through the staging stays short
-  assign fire = current_valid & room & (&(head_valid | ~need));
+  assign fire = current_valid & room & ahead & (&(head_valid | ~need));
   assign finishing = fire & last;
   assign load = (~current_valid | finishing) & start_present;
   assign consume = need & {LANES{fire}};
@@ -93,13 +99,31 @@ module dmp_drain #(
   assign count_pop = finishing;
 
   // a count record that arrives while its symbol is drained is taken in two steps, capture and then
-  // subtract, which is safe because the symbol's last REs reach staging many cycles after its record
+  // subtract. a beat in the cycle between is sent only when the record leaves REs after it.
   assign capture = current_valid & ~count_known & ~captured & count_present;
   assign remaining = captured_count - emitted;
   assign remaining_after = remaining - 14'(LANES);
   assign left_after = left - 14'(LANES);
   assign new_left = current_valid ? count_second : count_head;
   assign new_known = current_valid ? count_second_present : count_present;
+
+  // while the count is unknown, a full beat waits until the tagger has counted an RE of the symbol
+  // beyond it, so that the symbol's data never run out before its last beat. the tagger's count runs
+  // many cycles ahead of the REs in staging, and it is the current symbol's whenever its record is absent.
+  assign bound = count_present ? count_head : counted;
+  assign margin = bound - emitted;
+
+  always_comb begin
+    if (load) begin
+      ahead_next = new_known | (counted > 14'(LANES));
+    end else if (count_known | captured) begin
+      ahead_next = 1'b1;
+    end else if (fire) begin
+      ahead_next = margin > 14'(2 * LANES);
+    end else begin
+      ahead_next = margin > 14'(LANES);
+    end
+  end
 
   // next beat's count and lanes, each candidate formed from registers and chosen by the beat decision
   always_comb begin
@@ -131,9 +155,11 @@ module dmp_drain #(
       count_known <= 1'b0;
       captured <= 1'b0;
       last <= 1'b0;
+      ahead <= 1'b0;
     end else begin
       captured <= capture;
       last <= last_next;
+      ahead <= ahead_next;
       if (load) begin
         current_valid <= 1'b1;
         count_known <= new_known;
@@ -150,6 +176,7 @@ module dmp_drain #(
     left <= left_next;
     size <= size_next;
     need <= need_next;
+    counted <= symbol_count;
     if (capture) begin
       captured_count <= count_head;
     end
@@ -248,5 +275,6 @@ module dmp_drain #(
   assert property (@(posedge clk) disable iff (reset) !(captured & fire) || remaining > 14'(LANES));
   assert property (@(posedge clk) disable iff (reset) !(captured & (load | finishing)));
   assert property (@(posedge clk) disable iff (reset) !current_valid || count_known || (size == 4'(LANES) && !last));
+  assert property (@(posedge clk) disable iff (reset) !(fire && size == 4'd0) || emitted == 14'd0);
 
 endmodule

@@ -100,6 +100,7 @@ module dmp_top #(
   logic [5:0]                  start_count;
   logic                        count_push;
   logic [13:0]                 count_record;
+  logic [13:0]                 symbol_count;
   logic                        count_pop;
   logic [13:0]                 count_head;
   logic [13:0]                 count_second;
@@ -225,7 +226,8 @@ module dmp_top #(
     .start_push    (start_push),
     .start_record  (start_record),
     .count_push    (count_push),
-    .count_record  (count_record)
+    .count_record  (count_record),
+    .symbol_count  (symbol_count)
   );
 
   // scrambling start states
@@ -547,6 +549,7 @@ module dmp_top #(
     .count_second      (count_second),
     .count_count       (count_count),
     .count_pop         (count_pop),
+    .symbol_count      (symbol_count),
     .head_valid        (head_valid),
     .head_llr          (head_llr),
     .head_last         (head_last),
