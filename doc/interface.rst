@@ -232,7 +232,7 @@ A hole applies to every layer of its subcarrier. Every other slot is a data RE.
 
 Positions. The data REs of a codeword are numbered in stream order from 0, across all its symbols. The count restarts at a symbol with ``cw_first`` set and continues in each context separately, so the symbols of up to eight contexts may interleave. Data RE position p of a codeword therefore is p = Nl x m + v, where m counts the codeword's data subcarriers and v is the layer. The RE at position p is demapped by lane p mod 8.
 
-Equalizer obligations. A beat with ``sym_first`` follows a beat with ``sym_last`` (or reset). The first symbol of each context after ``rst_n`` has ``cw_first`` set. Fields read on a symbol's first beat keep their meaning for the whole symbol. A symbol holds at most 13,104 REs, holes included. A violation gives undefined LLRs but never hangs the block.
+Equalizer obligations. A beat with ``sym_first`` follows a beat with ``sym_last`` (or reset). The first symbol of each context after ``rst_n`` has ``cw_first`` set. Fields read on a symbol's first beat keep their meaning for the whole symbol. A symbol holds at most 13,104 REs, holes included. A violation gives undefined LLRs but never hangs the block. A beat with ``sym_first`` inside a symbol ends that symbol as a last beat of holes alone would have ended it just before, and the ended symbol is delivered with the REs taken so far. A beat without ``sym_first`` at a symbol boundary starts a symbol and is read as its first beat. From either beat on the block is back in step: every later symbol is delivered as it would be after a stream that had that last beat of holes, or that ``sym_first``.
 
 Soft demapping
 --------------

@@ -81,6 +81,8 @@ Two FIFOs of 32 entries carry each symbol to the drain:
 
 The tagger also passes its running count of the data REs of the symbol in T2 (``symbol_count``) to a register in the drain. The record path from T1 to the drain is much shorter than the RE path through a lane. Both records of a symbol are therefore present before any RE of the next symbol reaches the staging, and the running count includes each RE several cycles before the RE reaches the staging. The count record follows the symbol's last beat, which can come any number of cycles after the symbol's last data RE, when ``eq_valid`` is low inside the symbol or the symbol ends in beats of holes alone. The drain therefore does not rely on a symbol's count record being present when the symbol's last REs reach the staging.
 
+Every symbol gets both records, also from a stream that breaks the equalizer's obligations. A beat taken at a symbol boundary (after a ``sym_last`` beat, a closing cycle or reset) starts a symbol whether or not it has ``sym_first``, and its first-beat fields are read. A beat with ``sym_first`` that arrives inside a symbol is held in T1 for one cycle. In that cycle the tagger sends the open symbol's end with no RE, which writes its count record and gives every lane its end-of-symbol marker and any restart it is still owed, as a last beat of holes alone would. The held beat then starts its symbol in the next cycle. Start and count records therefore stay paired, and the drain never applies one symbol's count to another.
+
 Codeword contexts
 -----------------
 

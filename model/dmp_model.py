@@ -416,12 +416,13 @@ class DemapperModel:
         desc = Descriptor.decode(desc_word)
         self.drained = False
 
-        if desc.sym_first:
-            if self.symbol is not None:
-                raise ModelError("sym_first inside a symbol")
+        # a sym_first inside a symbol ends it with the REs taken so far, and a beat outside a symbol
+        # starts one whether or not it has sym_first
+        beats = []
+        if desc.sym_first and self.symbol is not None:
+            beats = self._finish_symbol()
+        if self.symbol is None:
             self._start_symbol(desc)
-        elif self.symbol is None:
-            raise ModelError("beat without sym_first outside a symbol")
         symbol = self.symbol
 
         nl = symbol.settings.nl
@@ -439,8 +440,8 @@ class DemapperModel:
             raise ModelError("symbol longer than the specification's maximum")
 
         if desc.sym_last:
-            return self._finish_symbol()
-        return []
+            beats += self._finish_symbol()
+        return beats
 
     def _start_symbol(self, desc):
         context = desc.context

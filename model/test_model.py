@@ -221,6 +221,24 @@ check("empty symbol gives one beat of count 0",
       and empty[0].codeword_last and empty[0].encode() >> 480 == (1 << 31) | (1 << 13) | (1 << 11) | (1 << 10)
       | (3 << 7) | (4 << 4), empty)
 
+# a sym_first inside a symbol ends it, and positions go on from its REs
+
+dut = model.DemapperModel()
+configure(dut, 0, PUSCH_CINIT, 1, 1)
+dut.apply(0x01, False)
+cut = []
+for start in (0, 8):
+    desc = model.Descriptor(sym_first=int(start == 0), sym_last=0, cw_first=1, cw_last=0, context=0, profile=0,
+                            count=8, first_sc=start % 12, first_layer=0, rb0_odd=0, rb0_ptrs=0, rb1_odd=0,
+                            rb1_ptrs=0)
+    cut += dut.beat([1024] * 8, [1024] * 8, [64] * 8, desc.encode())
+check("a cut symbol is held until the next sym_first", cut == [], cut)
+cut += send_symbol(dut, 0, [plus] * 8)
+check("a sym_first ends the cut symbol with its REs",
+      [(beat.count, beat.first, beat.last) for beat in cut] == [(8, 1, 0), (8, 0, 1), (8, 1, 1)], cut)
+signs = [llr < 0 for beat in cut for llrs in beat.llrs for llr in llrs]
+check("positions go on after a cut symbol", signs == [bool(b) for b in lfsr_gold(PUSCH_CINIT, 0, 48)])
+
 # saturation counts by lane and register reads
 
 dut = model.DemapperModel()

@@ -52,6 +52,8 @@ module dmp_tagger #(
   logic [11:0]      sym_odd;
   logic [3:0]       sym_ptrs;
 
+  logic             first;
+  logic             cut;
   logic             promote;
   logic             interlock;
   logic [2:0]       beat_context;
@@ -81,9 +83,14 @@ module dmp_tagger #(
   assign rb1_odd = beat[BEAT_BITS-2];
   assign rb1_ptrs = beat[BEAT_BITS-1];
 
+  // a beat at a symbol boundary starts a symbol, and a sym_first inside a symbol first closes it with a
+  // cycle that carries the end of the symbol and no RE, so that every symbol gets both its records
+  assign first = sym_first | at_boundary;
+  assign cut = beat_valid & sym_first & ~at_boundary;
+
   // settings of the beat
-  assign promote = sym_first & cw_first & pending_valid[context_field];
-  assign beat_context = sym_first ? context_field : sym_context;
+  assign promote = first & cw_first & pending_valid[context_field];
+  assign beat_context = first ? context_field : sym_context;
 
   always_comb begin
     beat_qm = sym_qm;
@@ -91,7 +98,7 @@ module dmp_tagger #(
     beat_even = sym_even;
     beat_odd = sym_odd;
     beat_ptrs = sym_ptrs;
-    if (sym_first) begin
+    if (first) begin
       beat_qm = promote ? pending_qm[context_field] : active_qm[context_field];
       beat_layers = promote ? pending_layers[context_field] : active_layers[context_field];
       beat_even = profile_even[profile_field];
@@ -101,8 +108,8 @@ module dmp_tagger #(
   end
 
   // a codeword start waits for its context's start-state loads
-  assign interlock = sym_first & cw_first & outstanding[context_field];
-  assign take = beat_valid & ~copy & ~interlock;
+  assign interlock = first & cw_first & outstanding[context_field];
+  assign take = beat_valid & ~copy & ~interlock & ~cut;
 
   // holes of the two resource blocks the beat can reach
   always_comb begin
@@ -154,7 +161,7 @@ module dmp_tagger #(
 
   // symbol settings held from the first beat
   always_ff @(posedge clk) begin
-    if (take & sym_first) begin
+    if (take & first) begin
       sym_context <= context_field;
       sym_qm <= beat_qm;
       sym_layers <= beat_layers;
@@ -169,6 +176,8 @@ module dmp_tagger #(
       at_boundary <= 1'b1;
     end else if (take) begin
       at_boundary <= sym_last;
+    end else if (cut) begin
+      at_boundary <= 1'b1;
     end
   end
 
@@ -177,7 +186,7 @@ module dmp_tagger #(
     if (reset) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= take;
+      r1_valid <= take | cut;
     end
   end
 
@@ -186,15 +195,16 @@ module dmp_tagger #(
       r1_slot[j] <= {beat[24*LANES + 8*j +: 8], beat[12*LANES + 12*j +: 12], beat[12*j +: 12]};
     end
     r1_data <= ~hole & {LANES{take}};
-    r1_sym_first <= sym_first;
-    r1_sym_last <= sym_last;
-    r1_cw_first <= sym_first & cw_first;
+    r1_sym_first <= first & ~cut;
+    r1_sym_last <= sym_last | cut;
+    r1_cw_first <= first & cw_first & ~cut;
     r1_cw_last <= cw_last;
-    r1_context <= beat_context;
-    r1_qm <= beat_qm;
+    r1_context <= cut ? sym_context : beat_context;
+    r1_qm <= cut ? sym_qm : beat_qm;
   end
 
   assert property (@(posedge clk) disable iff (reset) !(copy & take));
-  assert property (@(posedge clk) disable iff (reset) !(take & sym_first & cw_first & outstanding[context_field]));
+  assert property (@(posedge clk) disable iff (reset) !(take & first & cw_first & outstanding[context_field]));
+  assert property (@(posedge clk) disable iff (reset) !(copy & cut));
 
 endmodule
