@@ -232,7 +232,7 @@ A hole applies to every layer of its subcarrier. Every other slot is a data RE.
 
 Positions. The data REs of a codeword are numbered in stream order from 0, across all its symbols. The count restarts at a symbol with ``cw_first`` set and continues in each context separately, so the symbols of up to eight contexts may interleave. Data RE position p of a codeword therefore is p = Nl x m + v, where m counts the codeword's data subcarriers and v is the layer. The RE at position p is demapped by lane p mod 8.
 
-Equalizer obligations. A beat with ``sym_first`` follows a beat with ``sym_last`` (or reset). The first symbol of each context after ``rst_n`` has ``cw_first`` set. A symbol holds at most 13,104 REs, holes included. A violation gives undefined LLRs but never hangs the block.
+Equalizer obligations. A beat with ``sym_first`` follows a beat with ``sym_last`` (or reset). The first symbol of each context after ``rst_n`` has ``cw_first`` set. A symbol holds at most 13,104 REs, holes included. A violation gives undefined LLRs but never hangs the block. A beat with ``sym_first`` inside a symbol ends that symbol as a last beat of holes alone would have ended it just before, and the ended symbol is delivered with the REs taken so far. A beat without ``sym_first`` at a symbol boundary starts a symbol and is read as its first beat. From either beat on the block is back in step: every later symbol is delivered as it would be after a stream that had that last beat of holes, or that ``sym_first``.
 
 Soft demapping
 --------------
@@ -259,7 +259,7 @@ A beat is taken in each cycle in which ``cw_valid`` and ``cw_ready`` are both hi
 
 Each symbol is delivered as one or more beats in the order the symbols were taken at the equalizer port, over all contexts. A beat holds the next ``cw_count`` positions of the symbol's codeword, P to P + ``cw_count`` - 1. Every beat but the symbol's last holds eight REs, so a symbol may start at any position. Slot i holds position P + i, and its Qm LLRs lie in ``cw_llr`` bits [6 Qm i + 6 j + 5 : 6 Qm i + 6 j] for LLR j, two's complement. All bits above the last slot in use are zero.
 
-A symbol without data REs (a DMRS symbol without data, say) is delivered as one beat with ``cw_count`` = 0 and ``cw_llr`` zero, so that the codeword marks are never lost.
+A beat with ``cw_count`` = 0 is the one beat of a symbol without data REs (a DMRS symbol without data, say), with ``cw_llr`` zero, so that the codeword marks are never lost. The beats of a symbol do not depend on gaps in its input or on beats of holes alone at its end.
 
 .. list-table:: Output side-band, constant over a beat
    :header-rows: 1
@@ -555,7 +555,7 @@ Bank. The lane packs two REs a word and writes the words in order into its bank 
    * - 127:64
      - the later RE, in the same format
 
-Push. The lane reads each word once it is written and pushes it to the top with ``word_valid`` while it holds a credit. It starts with four credits, spends one a push and regains one for each cycle with ``word_credit``. The top never refuses a pushed word. ``bank_ready`` is high while at least 32 words of the bank are free, which covers every RE that can be in flight when the top sees it fall.
+Push. The lane reads each word once it is written and pushes it to the top with ``word_valid`` while it holds a credit. It starts with four credits, spends one a push and regains one for each cycle with ``word_credit``. A credit that arrives on ``word_credit`` in cycle T can be spent on a read in cycle T + 1, whose word leaves with ``word_valid`` in cycle T + 3. The top never refuses a pushed word. ``bank_ready`` is high while at least 32 words of the bank are free, which covers every RE that can be in flight when the top sees it fall.
 
 Scan
 ----

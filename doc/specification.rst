@@ -79,7 +79,9 @@ Two FIFOs of 32 entries carry each symbol to the drain:
 - a start record, written on the symbol's first beat, with the context, the start lane (pos3 at the start of the symbol, after a ``cw_first`` clear), Qm / 2, ``cw_first`` and ``cw_last``,
 - a count record, written on the symbol's last beat, with the symbol's data RE count (14 bits, up to 13,104).
 
-The record path from T1 to the drain is much shorter than the RE path through a lane. A symbol's count record is therefore present before its final RE reaches the staging, and the drain asserts this.
+The tagger also passes its running count of the data REs of the symbol in T2 (``symbol_count``) to a register in the drain. The record path from T1 to the drain is much shorter than the RE path through a lane. Both records of a symbol are therefore present before any RE of the next symbol reaches the staging, and the running count includes each RE several cycles before the RE reaches the staging. The count record follows the symbol's last beat, which can come any number of cycles after the symbol's last data RE, when ``eq_valid`` is low inside the symbol or the symbol ends in beats of holes alone. The drain therefore does not rely on a symbol's count record being present when the symbol's last REs reach the staging.
+
+Every symbol gets both records, also from a stream that breaks the equalizer's obligations. A beat taken at a symbol boundary (after a ``sym_last`` beat, a closing cycle or reset) starts a symbol whether or not it has ``sym_first``, and its first-beat fields are read. A beat with ``sym_first`` that arrives inside a symbol is held in T1 for one cycle. In that cycle the tagger sends the open symbol's end with no RE, which writes its count record and gives every lane its end-of-symbol marker and any restart it is still owed, as a last beat of holes alone would. The held beat then starts its symbol in the next cycle. Start and count records therefore stay paired, and the drain never applies one symbol's count to another.
 
 Codeword contexts
 -----------------
@@ -187,15 +189,16 @@ A stream of one-beat symbols, which no allocation of whole RBs produces, would w
 Credits
 ~~~~~~~
 
-The lane reads the oldest written and unread word in L7 whenever it holds a credit, and the word leaves the read register in L8 with ``word_valid``. The top's staging holds four words per lane, and the lane starts with four credits. A credit spent on a read passes through these stages:
+The lane reads the oldest written and unread word in L7 whenever it holds a credit, and the word leaves the read register in L8 with ``word_valid``. The top's staging holds four words per lane, and the lane starts with four credits. A credit spent on a read comes back through these cycles:
 
-#. L7, read issued and credit spent,
-#. L8, read register,
-#. D0, the word is held in the staging and the drain takes it,
-#. the top's ``word_credit`` register,
-#. the lane's ``word_credit`` input flop, which returns the credit to the counter.
+#. L7, the read is issued and the credit spent,
+#. L8, the SRAM delivers the word into the read register,
+#. D0, ``word_valid`` is high and the staging writes the word,
+#. D1, the drain takes the word's earlier RE, and its later one in a following cycle,
+#. the top's ``word_credit`` register, set in the cycle after the drain takes the word's last RE,
+#. the lane's ``word_credit`` input flop, whose credit a read can spend in the same cycle.
 
-The credit can be spent again in the next cycle. The loop is therefore five cycles, and four credits allow 0.8 words per cycle. The highest sustained demand is two words in three cycles (0.67, from three-beat symbols), and long symbols need one word in two cycles. A station on the word or credit path adds a cycle to the loop. One station brings the loop to 0.67 words per cycle, which still meets the worst demand, and a second one would need deeper staging and more credits.
+A half word is taken with one RE, so its credit is spent again five cycles after it was spent, and a full word's six cycles after. A lane receives at most one RE per beat. A symbol of b beats therefore brings a lane at most b div 2 full words and, for odd b, one half word, which keep (6 (b div 2) + 5 (b mod 2)) / b credits busy on average. This is 3 for two-beat symbols, 3.67 for three-beat symbols (a full and a half word in three cycles, 0.67 words per cycle), 3.5 for four and 3.4 for five, and it tends to 3 for long symbols. Four credits cover the highest demand with a third of a credit to spare, and the staging needs one word for each credit, since every word in it holds one. A station on the word or credit path adds a cycle to both loops. With one, three-beat symbols would hold (7 + 6) / 3 = 4.33 credits, so a station needs a fifth credit and a fifth staging word per lane.
 
 Bank space and eq_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,11 +234,11 @@ The staging keeps a FIFO of four words per lane at the spine's east end. Its rea
 
 The current symbol is given by the head start record. With e REs of the symbol already sent and start lane s0, slot i of the next beat comes from the head of lane (s0 + e + i) mod 8. The drain sends a beat under these rules:
 
-- while the symbol's count record is absent, a full beat of eight once all eight heads are present,
+- while the symbol's count record is absent, a full beat of eight once all eight heads are present and the running count exceeds e + 8, so that an RE is left for the symbol's last beat,
 - once the count record is present, a beat of n = min(8, count - e) REs once the heads of slots 0 to n - 1 are present, the symbol's last beat being the one where n = count - e,
 - for a symbol with a count of zero, one beat with ``cw_count`` = 0, ``cw_first`` and ``cw_last`` set and ``cw_llr`` zero.
 
-Both records are popped after the symbol's last beat. A head RE whose last flag is set is taken only while the count record is present, and the drain asserts this. ``cw_first`` marks a symbol's first beat, and ``cw_codeword_first`` and ``cw_codeword_last`` repeat the start record's codeword marks on every beat of the symbol. A symbol can start at any position, and the rotation by (s0 + e) mod 8 is general.
+A symbol's last full beat thus waits for its count record whenever the tagger has not yet counted a later RE of the symbol. A beat without REs is sent only for a symbol with a count of zero, and the drain asserts this. In streaming traffic the running count is far enough ahead that no beat waits. The count record reaches the drain a few cycles after the symbol's last beat is taken, sooner than the REs of that beat would reach the staging, so a wait does not lengthen the symbol's latency. A record that arrives while the symbol is being sent is captured and subtracted over two cycles, and a beat in between is sent only if the count leaves REs after it. Both records are popped after the symbol's last beat. A head RE whose last flag is set was written after the symbol's last beat, so it is taken only while the count record is present, and the drain asserts this. ``cw_first`` marks a symbol's first beat, and ``cw_codeword_first`` and ``cw_codeword_last`` repeat the start record's codeword marks on every beat of the symbol. A symbol can start at any position, and the rotation by (s0 + e) mod 8 is general.
 
 Output
 ------
@@ -307,7 +310,7 @@ Pipeline and latency
      - top, east end
      - packing, output register
 
-A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. The testbench measures 18 cycles on the RTL of ``top-rtl-13c`` (``latency_cycles`` of ``+test=latency``), three more than this table gives. Against the limit of 22 cycles, the measured 18 leave four cycles for spine stations and the write queue together. The RTL has none, because the port budgets below carry each spine wire in one cycle, and the credit loop allows at most one on the word and credit paths.
+A symbol whose last beat is taken in cycle 0 has its last beat offered at the output in cycle 15. The testbench measures 18 cycles on the RTL of ``top-rtl-13c`` (``latency_cycles`` of ``+test=latency``), three more than this table gives. Against the limit of 22 cycles, the measured 18 leave four cycles for spine stations and the write queue together. The RTL has none, because the port budgets below carry each spine wire in one cycle, and a station on the word or credit path would need a fifth credit (see Credits).
 
 The table's cycle count holds for every symbol with ``cw_ready`` high and no bank conflict, with two exceptions. An apply copy takes one cycle of T1 at a symbol boundary, which adds one cycle to the symbols behind it. A codeword's first symbol of three beats or fewer that reaches T1 while its context's loads are outstanding waits for them, up to eight cycles per masked context and 64 in all, and that wait adds to its latency.
 
