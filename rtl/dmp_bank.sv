@@ -1,6 +1,7 @@
 module dmp_bank (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         llr_valid,
   input  logic         llr_end,
@@ -143,15 +144,21 @@ module dmp_bank (
       unread <= 1'b0;
       occupancy <= 2'd0;
       head <= 1'b0;
-      bank_ready <= 1'b0;
       conflict <= 1'b0;
     end else begin
       unread <= unread_next;
       credits <= credits - {2'd0, read_issue} + {2'd0, credit};
       occupancy <= occupancy + {1'b0, push} - {1'b0, pop};
       head <= head ^ pop;
-      bank_ready <= used < 11'd991;
       conflict <= candidate_valid & ~write_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | port_reset) begin
+      bank_ready <= 1'b0;
+    end else begin
+      bank_ready <= used < 11'd991;
     end
   end
 
@@ -216,9 +223,15 @@ module dmp_bank (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_done <= 1'b0;
-      word_valid <= 1'b0;
     end else begin
       read_done <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | port_reset) begin
+      word_valid <= 1'b0;
+    end else begin
       word_valid <= read_done;
     end
   end
@@ -240,6 +253,8 @@ module dmp_bank (
   end
 
   // internal invariants
+  // no push and no room offered while the bank is in reset
+  ports_quiet_in_reset: assert property (@(posedge clk) !reset || (!word_valid && !bank_ready));
   queue_no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && occupancy == 2'd2));
   push_needs_credit: assert property (@(posedge clk) disable iff (reset) !(read_issue && credits == 3'd0 && !credit));
   credits_in_range: assert property (@(posedge clk) disable iff (reset) credits <= 3'd4);

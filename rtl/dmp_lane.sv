@@ -44,9 +44,11 @@ module dmp_lane (
     ring_reset <= ~ring_rst_n;
   end
 
-  // the pin clears the ring output a cycle before the register reaches the stop
+  // the pins clear the port flops a cycle before the registers reach the logic behind them
+  logic port_reset;
   logic ring_port_reset;
 
+  assign port_reset = ~rst_n;
   assign ring_port_reset = ~ring_rst_n;
 
   // lane input flops
@@ -187,6 +189,7 @@ module dmp_lane (
   dmp_bank u_bank (
     .clk        (clk),
     .reset      (reset),
+    .port_reset (port_reset),
     .scan_en    (scan_en),
     .llr_valid  (llr_valid),
     .llr_end    (llr_end),

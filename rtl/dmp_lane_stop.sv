@@ -133,7 +133,7 @@ module dmp_lane_stop (
 
   // completed crosses unsynchronized, so it must hold while an acknowledge can qualify it
   snapshot_completed_held: assert property (@(posedge clk) disable iff (reset)
-    snapshot_acknowledged |-> $stable(snapshot_completed));
+    !snapshot_acknowledged || (snapshot_completed == $past(snapshot_completed)));
 
   dmp_clock_gate u_snapshot_gate (
     .clk     (clk),
