@@ -232,3 +232,53 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
      - moderate
      - The chain is matched again to the mean of the top's registers, keeping the earliest register within 37 ps, and the ECO gives a port register more than 36 ps before the mean a slower leaf. Open: no routed top has been built with the second match.
      - the tree stage's report (``5_2_cts_htree.txt``), sign-off's clocks check
+   * - F17
+     - The hold-buffer check took no name of the ECO's delay cells (``eco_hold_<N>``), so they would have counted as logic and raised the denominator.
+     - minor
+     - The check takes the prefixes ``eco_hold_``, ``hold_endpoint_`` and ``hold``, each followed by a digit. No published figure changed, since neither level's settings give the ECO delay cells.
+     - ``make check-targets-hold-case``, whose case adds an endpoint buffer and an ECO delay cell
+
+Faults found at the ports
+-------------------------
+
+These came out of RTL simulations of ``dmp_top`` after release 1.0, at 813.8 ps and a 100-MHz ring clock. Each is mended in the RTL, and each run below fails on the RTL of commit ``62aff5f``. The six runs share the bench entry ``+test=reset_ports,drain_gap,three_beat,apply_after_reset,cut_symbol,snapshot_reset``, and each can be run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``eq_ready``, ``cw_valid`` and ``ring_out_valid`` were still high, and a transfer was made, at the fourth edge after their reset pin fell, one cycle after the logic behind them entered reset. The lanes' ring stops and their push to the top had the same fault.
+     - moderate
+     - Port flops clear from the reset synchronizer's output, or from the lane's reset pin, at the edge at which the logic behind them enters reset.
+     - ``+test=reset_ports``, the bank's assertion ``ports_quiet_in_reset``
+   * - P2
+     - A symbol whose data reached the staging well before its last beat (an ``eq_valid`` gap of eight cycles before a last beat of holes, or nine or more all-hole beats at the end) came out with an extra beat of ``cw_count`` = 0, or tripped the drain's assertion.
+     - moderate
+     - While a symbol's count is unknown, a full beat is sent only once the tagger has counted an RE of the symbol beyond it.
+     - ``+test=drain_gap``
+   * - P3
+     - Symbols of three beats ran at 6.9 to 7.7 REs a cycle, because four credits covered a loop of six and seven cycles.
+     - serious
+     - A credit is spent in the cycle it reaches the lane, which shortens the loop to five and six cycles (Credits in :doc:`specification`).
+     - ``+test=three_beat``
+   * - P4
+     - An apply copied in the last cycle of the reset sweep loaded every lane with the reset configuration's start states.
+     - moderate
+     - The copy takes precedence over the sweep in the scrambling-state unit.
+     - ``+test=apply_after_reset``
+   * - P5
+     - A symbol cut short by a new ``sym_first`` unpaired the symbol records, and ``eq_ready`` stayed low until ``rst_n``.
+     - serious
+     - A ``sym_first`` inside a symbol first closes it as a last beat of holes would, and a beat at a symbol boundary starts a symbol (Equalizer obligations in :doc:`interface`).
+     - ``+test=cut_symbol``
+   * - P6
+     - After a reset met a snapshot, the acknowledge without work rewrote the lane's ``completed`` while the ring side could still load the held counts on it, across an unsynchronized crossing.
+     - moderate
+     - ``completed`` is set only by a served request and cleared only while the request is low.
+     - ``+test=snapshot_reset``, the lane stop's assertion ``snapshot_completed_held``

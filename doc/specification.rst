@@ -360,7 +360,7 @@ The armed flop handles a request that is found high after ``rst_n``. Such a requ
 Resets
 ------
 
-Each domain has one ``dmp_reset_sync`` at the top, two flops that sample the pin. They have no reset themselves, are kept off the scan chains and are bypassed in ``scan_mode``. The top registers the synchronized reset, and that register drives the top's logic and the lanes' reset pins. Each lane registers it again at its edge. The flops behind ``eq_ready``, ``cw_valid``, ``ring_out_valid`` and each ring stop's output clear one cycle earlier, from the synchronizer's output at the top and from the reset pin in a lane, so that no port transfers while the logic behind it is in reset. Every flop has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset. The minimum reset lengths and the outcome of each reset alone and together are given in :doc:`interface`.
+Each domain has one ``dmp_reset_sync`` at the top, two flops that sample the pin. They have no reset themselves, are kept off the scan chains and are bypassed in ``scan_mode``. The top registers the synchronized reset, and that register drives the top's logic and the lanes' reset pins. Each lane registers it again at its edge. The flops behind ``eq_ready``, ``cw_valid``, ``ring_out_valid``, each ring stop's output and each lane's ``word_valid`` and ``bank_ready`` clear one cycle earlier, from the synchronizer's output at the top and from the reset pin in a lane, so that no port transfers while the logic behind it is in reset. Every flop has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset. The minimum reset lengths and the outcome of each reset alone and together are given in :doc:`interface`.
 
 Size
 ----

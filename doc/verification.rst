@@ -32,7 +32,7 @@ Checks
    * - end of case
      - every expected beat comes out within 20,000 cycles of the last command
    * - reset outputs
-     - ``eq_ready`` and ``cw_valid`` are low from the fifth ``clk`` cycle of ``rst_n`` low, and ``ring_out_valid`` from the fifth ``ring_clk`` cycle of ``ring_rst_n`` low
+     - ``eq_ready`` and ``cw_valid`` are low from the fifth ``clk`` cycle of ``rst_n`` low, and ``ring_out_valid`` from the fifth ``ring_clk`` cycle of ``ring_rst_n`` low (from the fourth in ``+test=reset_ports``)
    * - ready after ``rst_n``
      - ``eq_ready`` rises within 80 cycles of the first edge that samples ``rst_n`` high
    * - ring packets
@@ -102,6 +102,9 @@ Each run is selected by ``+test`` and reads its cases from ``tests/cases/``. The
    * - ``+test=reset_both +seed=4``
      - both resets from a random state with data in flight, then idle, then both again with the next traffic offered at once
      - R8, S5
+   * - ``+test=reset_ports,drain_gap,three_beat,apply_after_reset,cut_symbol,snapshot_reset``
+     - the six runs of the faults at the ports in turn, with both resets and a cleared scoreboard between them (below)
+     - P1 to P6
 
 Findings R10 to R13 concern size, timing and layout and are covered by synthesis, sign-off timing and the placed design, not by the testbench.
 
@@ -124,6 +127,32 @@ The last part of the case ``stalls`` sends six symbols of 3,276 REs (273 PRBs, o
 ``STATUS`` must read 0x0000 in the first cycle after every ring reset. The final apply of the case changes a context and is checked through the traffic that follows.
 
 ``+test=reset_both`` stops its first case at a random beat, waits a random number of cycles, and asserts both resets at minimum length. It then checks ``STATUS`` (0x0002), ``INFO``, the configuration registers, which keep their values, and 200 cycles without output. It asserts both resets again and offers the second case's first beat in the first cycle after ``rst_n`` ends.
+
+Faults at the ports
+-------------------
+
+The six runs of design review P1 to P6 share one bench entry, because sign-off allows at most twelve runs. Each can be run alone with its own ``+test``, and the entry stops at its first failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it does and requires
+   * - ``reset_ports``
+     - ``rst_n`` falls three times under full traffic, with a beat taken and a beat delivered in the cycle before, then ``ring_rst_n`` falls four times under back-to-back packets. ``eq_ready``, ``cw_valid`` and ``ring_out_valid`` must be low from the fourth edge of their reset.
+   * - ``drain_gap``
+     - case ``drain_gap``: symbols of an even and an odd PRB whose last beat is all holes, with 0 to 12 idle cycles before the last or the middle beat, then symbols that end in nine to twelve all-hole beats with ``eq_valid`` high. Every beat is checked against the model, and a design assertion fails the run.
+   * - ``three_beat``
+     - case ``three_beat``: 1,000 symbols of 24 slots, then 500 one-symbol codewords of each size from 17 to 23 slots, each from an empty block. Beats a cycle times eight, taken and delivered, must reach 7.975.
+   * - ``apply_after_reset``
+     - case ``apply_after_reset``: 48 applies of every context and the profiles, 24 entering ``ring_in`` at the first or second ring edge after ``rst_n`` rises and 24 written 0 to 92 cycles before a 16-cycle ``rst_n``, each followed by codeword starts of context 0 and another context, checked against the model.
+   * - ``cut_symbol``
+     - case ``cut_symbol``: traffic on eight contexts, in which a 24-beat symbol is cut after 6, 7 and 8 beats by the next ``sym_first``. ``eq_ready`` may stay low for at most 100 cycles with a beat offered, every later symbol must be taken, the output must drain within 2,000 cycles, and the next codewords on every context must match the model.
+   * - ``snapshot_reset``
+     - case ``snapshot_reset``: snapshots of lane 0 met by ``rst_n`` 56 to 95 cycles after the ``SNAPSHOT`` write, with resets of 16, 22 and 64 cycles. The start of the reset alone must decide whether the counts are copied, and the lane stop's assertion on ``completed`` must hold.
+
+Their limits: ``reset_ports`` tries one ring clock phase, ``three_beat`` the reset configuration alone, ``apply_after_reset`` two contexts a trial, and ``cut_symbol`` checks the LLRs only after the output has drained, not under continuous traffic.
 
 The corner case
 ---------------
@@ -228,7 +257,7 @@ Built with ``-DXCHECK_NO_RESET``, the simulation holds both resets high from pow
 Open for a later release
 ------------------------
 
-The testbench is locked at release 1.0, so the checks below are missing and are left for a later release.
+The check below is missing and is left for a later release.
 
 - An assertion that ``scan_en`` is low at every edge of ``clk`` and ``ring_clk`` in functional operation (from the first cycle of the resets while ``scan_mode`` is low), and that ``scan_mode`` is stable at every edge of both clocks. Every functional run drives both low from time zero, and sign-off's equivalence compares the netlists with ``scan_en`` at 0, so nothing checks the conditions of the Test controls section of :doc:`interface`, on which the constants of mode ``func`` and its setup exceptions on the chain ports rest.
 
@@ -237,7 +266,7 @@ Readings of the specification
 
 The testbench settles the following points, which :doc:`interface` leaves open.
 
-- ``eq_ready``, ``cw_valid`` and ``ring_out_valid`` must be low while their reset is low. Because the resets pass a two-stage synchronizer and a reset register before any output flop, the first four cycles of a reset are not checked.
+- ``eq_ready``, ``cw_valid`` and ``ring_out_valid`` must be low while their reset is low. The resets pass a two-stage synchronizer before the port flops, so ``+test=reset_ports`` leaves the first three cycles of a reset unchecked and the other runs the first four.
 - A packet addressed beyond the last stop comes back as the Contention table of :doc:`interface` gives. The testbench also accepts its hop count unchanged, and requires ``done``, address, direction and data unchanged.
 - ``APPLY`` and ``SNAPSHOT`` read zero, as write-only registers do (:doc:`interface`, Control ring).
 - ``config_lost`` follows ``rst_n`` as :doc:`interface` gives it (Resets alone and together). The testbench reads it four ring cycles after ``rst_n`` rises.

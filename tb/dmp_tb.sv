@@ -1144,7 +1144,7 @@ module dmp_tb;
     data = 16'(next_random());
     ring_transfer(header, data, header_back, data_back);
 
-    // the hop field leaves decremented once a stop; the contention table calls the packet unchanged
+    // the hop field leaves lowered by one at each stop; a packet left unchanged is accepted too
     if (header_back[10] || header_back[11:0] != header[11:0] ||
         (header_back[15:12] != header[15:12] && header_back[15:12] != 4'(hop - 1 - LANES)))
       fail($sformatf("packet to hop %0d came back with header 0x%04h", hop, header_back));
