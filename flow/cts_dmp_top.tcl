@@ -52,33 +52,37 @@ proc place_fixed {inst x y} {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
-  set candidates {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    # rows within ten um of the spot
-    if {abs(([$box yMin] + [$box yMax]) / 2 - $y) > 10 * $::dbu || $x < [$box xMin] - 3 * $::dbu || $x > [$box xMax] + 3 * $::dbu} {
-      continue
-    }
-    set site [[$row getSite] getWidth]
-    set centre [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
-    for {set step 0} {$step <= 40} {incr step} {
-      foreach left [list [expr {$centre + $step * $site}] [expr {$centre - $step * $site}]] {
-        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
-          continue
+
+  # two um about the spot first, then 20 um, for chains that run into a lane's edge
+  foreach reach {40 400} {
+    set candidates {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      # rows within ten um of the spot
+      if {abs(([$box yMin] + [$box yMax]) / 2 - $y) > 10 * $::dbu || $x < [$box xMin] - 3 * $::dbu - $reach * $site || $x > [$box xMax] + 3 * $::dbu + $reach * $site} {
+        continue
+      }
+      set centre [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+      for {set step 0} {$step <= $reach} {incr step} {
+        foreach left [list [expr {$centre + $step * $site}] [expr {$centre - $step * $site}]] {
+          if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+            continue
+          }
+          set distance [expr {abs($left + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+          lappend candidates [list $distance $left [$box yMin] [$row getOrient]]
         }
-        set distance [expr {abs($left + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        lappend candidates [list $distance $left [$box yMin] [$row getOrient]]
       }
     }
-  }
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance left bottom orient
-    if {[spot_is_free $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]} {
-      $inst setOrient $orient
-      $inst setLocation $left $bottom
-      $inst setPlacementStatus FIRM
-      lappend ::fixed_boxes [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
-      return
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance left bottom orient
+      if {[spot_is_free $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]} {
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus FIRM
+        lappend ::fixed_boxes [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+        return
+      }
     }
   }
   error "no free spot in the rows for [$inst getName] near ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}]) um"
