@@ -161,6 +161,14 @@ module dmp_tb;
   int unchecked_beats;
   int unchecked_symbols;
 
+  // bank words by lane, for the conflict bound
+  bit words_known;
+  bit burst_start [0:MEMORY_DEPTH-1];
+  int position [0:7];
+  int symbol_res [0:LANES-1];
+  int burst_words [0:LANES-1];
+  int conflict_bound [0:LANES-1];
+
   // ring-domain scoreboard
   int ring_cycle;
   bit ring_checking;
@@ -241,6 +249,7 @@ module dmp_tb;
           fail($sformatf("cw_valid high at clk edge %0d of rst_n low", main_reset_edges));
         ready_seen_after_reset = 1'b0;
         main_release_cycle = cycle;
+        clear_bank_words();
       end else begin
         main_reset_edges = 0;
         if (eq_ready)
@@ -260,6 +269,7 @@ module dmp_tb;
         last_take_cycle = cycle;
         if (eq_desc[1]) begin
           in_symbol_cycle[in_symbols] = cycle;
+          burst_start[in_symbols] = out_symbols == in_symbols;
           in_symbols = in_symbols + 1;
         end
         progress_cycle = cycle;
@@ -289,6 +299,7 @@ module dmp_tb;
           end
         end
         if (cw_valid && cw_ready && output_unchecked) begin
+          words_known = 1'b0;
           unchecked_beats = unchecked_beats + 1;
           if (cw_last)
             unchecked_symbols = unchecked_symbols + 1;
@@ -303,6 +314,7 @@ module dmp_tb;
             first_out_cycle = cycle;
           last_out_cycle = cycle;
           out_res = out_res + int'(cw_count);
+          count_bank_words();
           out_index = out_index + 1;
           if (cw_last)
             out_symbols = out_symbols + 1;
@@ -348,6 +360,55 @@ module dmp_tb;
       end
     end
     fail("output beat differs from the reference model");
+  endtask
+
+  // conflict bound
+  // word w of a lane goes to SRAM w mod 4, and words are written and read in order, each once. a read
+  // that keeps a word waiting takes an older word of the same SRAM, at least four words back, so a lane
+  // that writes w words into an empty bank counts at most w - 4 conflict cycles. the banks are empty
+  // when a symbol is taken after every earlier one has left the output.
+  task automatic clear_bank_words();
+    words_known = 1'b1;
+    for (int index = 0; index < 8; index++)
+      position[index] = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      symbol_res[lane] = 0;
+      burst_words[lane] = 0;
+      conflict_bound[lane] = 0;
+    end
+  endtask
+
+  // each lane packs its REs of a symbol in pairs, and the end marker writes a held half word
+  task automatic count_bank_words();
+    if (cw_first && cw_codeword_first)
+      position[cw_context] = 0;
+    for (int re = 0; re < int'(cw_count); re++) begin
+      symbol_res[position[cw_context] % LANES] = symbol_res[position[cw_context] % LANES] + 1;
+      position[cw_context] = position[cw_context] + 1;
+    end
+    if (cw_last) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (burst_start[out_symbols]) begin
+          if (burst_words[lane] > 4)
+            conflict_bound[lane] = conflict_bound[lane] + burst_words[lane] - 4;
+          burst_words[lane] = 0;
+        end
+        burst_words[lane] = burst_words[lane] + (symbol_res[lane] + 1) / 2;
+        symbol_res[lane] = 0;
+      end
+    end
+  endtask
+
+  function automatic int conflict_limit(input int lane);
+    return conflict_bound[lane] + (burst_words[lane] > 4 ? burst_words[lane] - 4 : 0);
+  endfunction
+
+  task automatic check_conflicts(input int lane, input logic [15:0] count);
+    if (!words_known)
+      fail("conflict bound asked for after unchecked output");
+    if (int'(count) > conflict_limit(lane))
+      fail($sformatf("lane %0d counts %0d conflict cycles, at most %0d can occur", lane, count,
+                     conflict_limit(lane)));
   endtask
 
   // ring monitor
@@ -998,6 +1059,15 @@ module dmp_tb;
     finish_case();
     $display("latency: longest is symbol %0d", latency_symbol);
     $display("FIGURE latency_cycles %0d", latency_max);
+
+    // every symbol leaves before the next is taken, and most fill no lane with more than four words
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] count;
+      snapshot(lane);
+      ring_read(1 + lane, ADDRESS_CONFLICTS, count);
+      $display("latency: lane %0d counts %0d conflict cycles, at most %0d", lane, count, conflict_limit(lane));
+      check_conflicts(lane, count);
+    end
   endtask
 
   task automatic test_workload();
@@ -1047,9 +1117,10 @@ module dmp_tb;
       logic [15:0] count;
       snapshot(lane);
       ring_read(1 + lane, ADDRESS_CONFLICTS, count);
-      $display("corners: lane %0d counts %0d conflict cycles", lane, count);
+      $display("corners: lane %0d counts %0d conflict cycles, at most %0d", lane, count, conflict_limit(lane));
       if (count == 16'd0)
         fail($sformatf("lane %0d counted no bank conflict", lane));
+      check_conflicts(lane, count);
     end
   endtask
 
@@ -1062,7 +1133,9 @@ module dmp_tb;
       snapshot_saturations(lane, count);
       total = total + int'(count);
       ring_read(1 + lane, ADDRESS_CONFLICTS, count);
-      $display("lane %0d: %0d saturated REs, %0d conflict cycles", lane, saturations_seen[lane], count);
+      $display("lane %0d: %0d saturated REs, %0d conflict cycles, at most %0d", lane, saturations_seen[lane],
+               count, conflict_limit(lane));
+      check_conflicts(lane, count);
     end
 
     // the case drives I = -2048 at s = 255 among others, which saturates in any lane that gets one
@@ -2181,6 +2254,7 @@ module dmp_tb;
     handshake_busy = 1'b0;
     last_status = '0;
     reset_measurements();
+    clear_bank_words();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
