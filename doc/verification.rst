@@ -45,6 +45,8 @@ Checks
      - ``apply_pending`` and ``snapshot_pending`` clear within 1,000 and 200 polls, the lane's saturation count never falls without ``rst_n``, a second ``SNAPSHOT`` write while one is pending leaves ``snapshot_pending`` as it would be without it, and a snapshot requested while ``rst_n`` is low copies nothing
    * - record limit
      - behind a long ``cw_ready`` stall, from an empty block and with no input gap, exactly 31 one-beat symbols are taken
+   * - bank conflicts
+     - each lane's ``CONFLICTS`` is at most the sum of W - 4 over its bursts, where W is the number of bank words the lane writes in a burst and a burst ends when a symbol is taken after every earlier symbol has left the output (``+test=latency``, ``+test=saturation``, the corner case)
    * - watchdog
      - any run fails after 20,000 cycles without a transfer at either port or on the ring, or after 600,000 cycles in all
 
@@ -73,7 +75,7 @@ Each run is selected by ``+test`` and reads its cases from ``tests/cases/``. The
      - 6,336 beats of eight interleaved carriers (66 PRBs, 2 layers, all five modulation orders, DMRS and PTRS holes) with no gap and ``cw_ready`` high; throughput figure and the power activity
      - R3, S6
    * - ``+test=latency``
-     - single symbols with idle gaps: a one-PRB first symbol, RE counts that are not a multiple of 16, symbols without data REs; latency figure
+     - single symbols with idle gaps: a one-PRB first symbol, RE counts that are not a multiple of 16, symbols without data REs; latency figure, then a snapshot of every lane's counters
      - R2, R4, R9
    * - ``+test=modes``
      - every Qm with every Nl, DMRS comb, PTRS, CSI-RS at density 0.5, interleaved VRB-to-PRB mapping over 24 PRBs, a bandwidth part with a short first bundle, reserved descriptor bits set, then the corner case below
@@ -272,6 +274,7 @@ The testbench settles the following points, which :doc:`interface` leaves open.
 - ``config_lost`` follows ``rst_n`` as :doc:`interface` gives it (Resets alone and together). The testbench reads it four ring cycles after ``rst_n`` rises.
 - ``ring_rst_n`` alone leaves ``config_lost`` as it was.
 - A ``SNAPSHOT`` write is made while a snapshot is pending when ``snapshot_pending`` of that snapshot alone reads one in the ring cycle after the write. The testbench takes the handshake's timing in ring cycles to repeat from one snapshot to the next.
+- Word w of a lane goes to SRAM w mod 4, and words are written and read in order, so a read that keeps a word waiting takes a word of the same SRAM at least four words older. Each word is read once, so a lane that writes W words into an empty bank counts at most W - 4 conflict cycles. The testbench counts each lane's words from the checked output, since the RE at position p is demapped by lane p mod 8 and a lane packs its REs of a symbol in pairs.
 - The specification sizes the symbol-record FIFOs and their margin, but not the exact record count at which ``eq_ready`` falls. The testbench takes the figure of the design. Behind a long ``cw_ready`` stall the output register and its skid take three one-beat symbols and the drain starts a fourth, whose count record stays in its FIFO. ``eq_ready`` falls once the count-record FIFO holds 23 records, the drain's symbol and 22 behind it, and five more symbols are then in flight between the port and the FIFOs. That makes 31 symbols. A change of the record limit, of the ingress pipeline or of the output skid changes the figure, and the testbench constant ``RECORD_SYMBOLS`` must follow it.
 
 Case files
