@@ -220,17 +220,17 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
    * - F14
      - The H-tree's routed-layer check read only the ``htree_*`` nets and left out the nets of the tap delay chains, which reach the lanes' ``clk`` pins. On ``build24`` those ran 1.6 to 2.5 um on M2 to M5.
      - moderate
-     - The check reads every net of the clock path to the lanes, with a case that puts 2 um of M5 below a lane's pin. The tree stage gives the nets into the lanes' pins guides on M6 and M7 and fences the layers below them; with that, probes of the tree stage pass on ``build24p``'s placement and failed by 1 nm on one hop on ``build24``'s, before the fence's windows went from 0.5 to 0.45 um. Open: no build with the 0.45-um windows has reached the check yet.
+     - The check reads every net of the clock path to the lanes, with a case that puts 2 um of M5 below a lane's pin. The tree stage gives the nets into the lanes' pins guides on M6 and M7 and fences the layers below them; with that, probes of the tree stage pass on ``build24p``'s placement and failed by 1 nm on one hop on ``build24``'s, before the fence's windows went from 0.5 to 0.45 um. ``build25``'s routed top passes the check on all 17 nets.
      - ``make check-htree-layers`` and its three cases (``tests/cases/htree_lane_hop_on_m5.tcl``)
    * - F15
      - ``build24p``'s tree stage stopped: its taps had no delay chain, and the global router put the tap buffer's net, a leaf to it, on M5 (1.11 um), which the stage's own check of the clock route refused.
      - serious
-     - The guides and fence of F14. The probe on ``build24p``'s placement passes the stage and the check.
-     - ``runs/build24.rst``
+     - The guides and fence of F14. The probe on ``build24p``'s placement passes the stage and the check, and ``build25``'s tree stage routed the clock path to no violation.
+     - ``runs/build24.rst``, ``runs/build25.rst``
    * - F16
      - The capture registers' chain was matched before the branches' delay chains moved the top's mean later, and their lead came 8 to 13 ps beyond its aim: the earliest lay 39.1 ps before the mean on ``build24``'s global routes, against the port-skew limit of 40.7 ps.
      - moderate
-     - The chain is matched again to the mean of the top's registers, keeping the earliest register within 37 ps, and the ECO gives a port register more than 36 ps before the mean a slower leaf. Open: no routed top has been built with the second match.
+     - The chain is matched again to the mean of the top's registers, keeping the earliest register within 37 ps, and the ECO gives a port register more than 36 ps before the mean a slower leaf. On ``build25`` no length fell near the aim: three buffers put the earliest register 37.7 ps early, so the rule took four, with a lead of 11.3 ps at SS, and hold repair made up the rest (flat hold on the equalizer inputs +8.6 ps at FF). Open: a delay step finer than a BUFx4 stage.
      - the tree stage's report (``5_2_cts_htree.txt``), sign-off's clocks check
    * - F17
      - The hold-buffer check took no name of the ECO's delay cells (``eco_hold_<N>``), so they would have counted as logic and raised the denominator.

@@ -62,3 +62,5 @@ build23,both,rtl (13ae05c),"lane byte for byte as build22's; top: gpl reverted t
 build22p,dmp_top,rtl (7e24fc0),"6_final on build22's lane with 21 initial placement rounds: gpl diverged and was reverted to iteration 356 (overflow 0.137); global route no overflow, hold buffers 8.7%; detailed route 8 iterations 20,506 to 0 in 2 h 59 min; H-tree layer check PASS on 6_2_route.odb; taps 33.0/28.9 ps before the ECO's trim, 6.9/14.3 ps after five swaps; flow final: equalizer inputs -24.6 ps setup at SS and -12.5 ps hold at FF against the flow's margins, scan_mode paths -247.8 ps (not timed by sign-off); signoff --only parasitics,slack FAIL: hold -7.1 ps at FF at eq_i[6] (114 endpoints); flat setup -14.7 ps at SS at eq_sinr[58], flat hold +0.2 ps at FF",-14.7,-289.5,-7.1,0,0,,,,build22.rst
 build24,both,rtl (939822a; a12ae74 from the lane's global route; ffdbb54 from the top's detailed route),"6_final from an empty build on a new machine: lane as lane-rtl-18 in the flow's figures, SIGNOFF PASS with the lock compared (29 passed); top placement as build23's (iteration 354, overflow 0.142); capture registers on their own tree 32.7 ps before the top's mean at SS; clock path routed to 0 violations in 2 iterations; global route no overflow; detailed route 8 iterations to 0 in 2 h 20 min; taps 1.9/1.7 ps before trim, no trim swap; six ingress leaves slower; flow final setup +3.1 ps, hold +5.1 ps with the equalizer margins; sign-off parasitics and slack passed (setup +3.4 ps, hold +5.1 ps); flat func setup +3.4 ps SS, hold +4.4 ps FF, equalizer +12.6 / +15.4 ps; skew 83.4 ps; routed-layer check fails on the 8 hops into the lanes' pins",3.1,0,5.1,0,0,,,12.8,build24.rst
 build24p,both,rtl (a12ae74),"21 initial placement rounds at the top: lane equal to build24's; gpl finished at iteration 378 (overflow 0.099, HPWL 374,798 um); capture registers 28.1 ps before the top's mean at SS; tree stage stopped on 1.11 um of M5 on htree_tap_net_u_lane1",,,,,,,,,build24.rst
+build25-lane,dmp_lane,rtl (c95ce3a),"6_final from an empty build at 12 threads, the first lane with the port-fault mends; hold buffers 2,917 (9.96% of the lane alone; the tree about 15 ps longer than build24's); signoff PASS with the lock compared and --record at 3fab023 (28 passed); mutants 30/30 and 19/20",12.0,0,3.0,0,0,2134.1,53.5,5.2,build25.rst
+build25,dmp_top,rtl (c95ce3a; f9ed9b1 from the top's tree stage),"6_final at 12 threads on build25-lane: gpl finished at iteration 375 (overflow 0.0997); tree stage stopped once on a ring delay buffer without a free spot, then ran with f9ed9b1; capture registers 11.3 ps before the mean at SS (4 buffers); global route no overflow, setup +10.1 ps, hold +4.9 ps, hold buffers 8.2%; detailed route 7 iterations to 0 in 1 h 41 min; taps 3.0/2.7 ps, no trim swap; flow final +3.1/+4.6 ps; flat func setup +5.2 ps at SS, hold +4.0 ps at FF, equalizer +16.9/+8.6 ps; routed-layer check PASS on 17 nets; signoff PASS with the lock compared and --record at 3fab023 (29 passed), setup +5.2 ps, hold +4.6 ps, IR 1.87%; port budgets miss outside setup at u_lane7/scan_out[1] in func at SS (-35.0 ps)",3.1,0,4.6,0,0,7831.3,,7.9,build25.rst

@@ -8,62 +8,64 @@ The routed top level of `top-rtl-16` (release 1.0): the eight lanes in two rows 
 
 ## Status
 
-Release 1.0 is commit `4b891ac` (tag `v1.0`), and the figures below are its own. `make signoff` on a clean clone of that commit, into an empty `build/` (run `make-signoff-4b891ac`), rebuilt both levels as `lane-rtl-17` and `top-rtl-16`, gave SIGNOFF PASS at both levels with the lock compared, passed every own check and built the hand-off views (`runs/clean_rebuilds.rst`). That rebuild was byte for byte on this machine, from one build path. The same inputs rebuilt on a second machine gave another lane from its clock-tree stage on and a top that failed sign-off's `record` and flat setup (`runs/rebuild_difference.rst`).
+Release 1.0 is commit `4b891ac` (tag `v1.0`). `make signoff` on a clean clone of that commit gave SIGNOFF PASS at both levels, every own check and the hand-off views (`runs/clean_rebuilds.rst`), and its figures stand in the table below. Release 1.1 has not been built or tagged.
 
-Release 1.1 is in progress. No build of main's head has been signed off, and the figures in the table below are release 1.0's. Main now has:
+Main mends six faults of the RTL at the ports, each with a bench run that fails on the RTL of `62aff5f` (design review P1 to P6; `doc/verification.rst`, Faults at the ports):
 
-- every scan pin on the south edge, with the chain ports' setup dropped in `func` and its proof (`runs/constraints.rst`), and a floorplan check of the top with two failing cases;
-- the cause of the different rebuild removed: the flow mirrors cells by its own proc in an order set by the design, in place of `optimize_mirroring`, which took nets in the order of their addresses. The top's placement of `build24`, on a new machine, ended as `build23`'s on the previous one, to the iteration and HPWL;
-- a stronger brake on the top's global placement (`runs/top_gpl_brake.rst`). Below an overflow of about 0.11 the placement can still diverge; gpl then reverts to its snapshot a few rounds earlier. Over five builds the end lay between overflow 0.099 and 0.142, with HPWL within 0.5% (`runs/build22.rst`, `runs/build24.rst`; compared by HPWL only, not drawn);
-- the equalizer's capture registers on a clock tree of their own, about 30 ps before the mean of the top's registers at SS, in place of hold buffers at the ports, with margins of 10 ps of setup and 4 ps of hold aimed at by the flow and a flat timing check of 6 and 2 ps (Equalizer input capture in `doc/specification.rst`; `runs/ingress_capture.rst`, `runs/build24.rst`);
-- the H-tree routed alone after the tree stage and fixed on M6 and M7, with the layers below fenced under its guides, the nets into the lanes' `clk` pins on guides of their own, and a routed-layer check over every net of the clock path with three failing cases (`runs/htree_layers.rst`, `runs/build24.rst`);
-- a global route stage that goes on in a new process from a full route when the incremental route fails (`runs/build24.rst`);
-- hold figures for the lane's output groups, checked on both sides with a failing case (`doc/port_budgets.rst`), and a ring clock balanced across the lanes (`runs/ring_clock_tree.rst`);
-- hold buffers of every kind counted, each level held to 10% alone;
-- resolved hand-off SDCs, read stand-alone against the project's worst slacks, and shift-mode Liberty views;
-- the supply feed stated as the chip's requirement, with sign-off's IR check at sparser feeds (`runs/top_ir_feed.rst`);
-- the conditions behind the case constants on `scan_en` and `scan_mode` (`doc/interface.rst`, Test controls), and a false path from `scan_mode` in the flow's own session, on the same condition.
+- `eq_ready`, `cw_valid`, `ring_out_valid`, the ring stops' outputs and the lanes' push fall at the edge at which the logic behind them enters reset;
+- a symbol whose data reach the staging well before its last beat no longer ends in a beat of `cw_count` = 0;
+- three-beat symbols run at 8.000 REs a cycle, because a returned credit is spent in the cycle it reaches the lane;
+- an apply copied in the last cycle of the post-reset loads keeps its own start states;
+- a symbol cut short by a new `sym_first` is closed as a last beat of holes would close it, so the input no longer stops;
+- the lane's snapshot flag `completed` stays stable while the ring side can still load on it, with an assertion in the lane stop.
 
-The builds of the last two sessions: `build22`, `build22p` and `build23` (`runs/build22.rst`) and `build24` and `build24p` (`runs/build24.rst`); the earlier builds toward release 1.1 are in `runs/top_rtl_18.rst`.
+The interface and specification were corrected on ten points, and the hold-buffer check counts the ECO's delay cells (design review F17). Since release 1.0 main also has every scan pin on the south edge, the flow's own mirroring in place of `optimize_mirroring`, a brake on the top's global placement, the equalizer's capture registers on a tree of their own, the H-tree fixed on M6 and M7 with the hops into the lanes' pins on guides of their own, a global route fallback, hold figures for the lanes' output groups, resolved hand-off SDCs and shift views, the supply feed stated as the chip's requirement, and the conditions behind the case constants (`runs/build22.rst`, `runs/build24.rst` and the records they name).
 
-- `build24` (started as `make signoff` on a clean clone of `939822a`, its checkout moved to `a12ae74` before the lane's global route stage and to `ffdbb54` during the top's detailed route, so no release run): the lane came out as `lane-rtl-18` in the flow's figures and equal to `build24p`'s lane; the top's placement repeated `build23`'s; the capture registers' tree came 32.7 ps before the top's mean at SS and 16.9 ps at FF; the clock path routed to no violation in two iterations, its taps 2.6 / 2.1 ps apart on its own extracted wires; global route with no overflow, setup +9.5 ps and hold +5.4 ps, hold buffers 8.7% of the top alone. Its detailed route took 8 iterations to no violation in 2 h 20 min. The ECO read the taps 1.9 ps apart at SS and 1.7 ps at FF before any trim, made no trim swap, and gave six of the capture registers' leaf buffers the slower flavour. The flow's final report, with the equalizer margins, read setup +3.1 ps at SS and hold +5.1 ps at FF, hold buffers 8.7% of the top alone. Flat timing over both levels in `func`: setup +3.4 ps at SS and hold +4.4 ps at FF; on the equalizer inputs +12.6 ps of setup and +15.4 ps of hold against margins of 6 and 2 ps (release 1.0: +1.6 and +1.1 ps); insertion 484.8 ps and skew 83.4 ps at SS. The lane's sign-off passed with the lock compared (29 passed), and the top's full sign-off, run by that `make signoff` with the lock compared, failed on `record` alone (29 passed, DRC on its sampled windows and LVS among them): its figures were compared with release 1.0's record, from which the cell area (7,810.7 against 8,050.3 um2), the wire length (472,750 against 552,920 um), the exceptions (15 against 13: release 1.1's two setup false paths on the chain ports) and their endpoints (33,106 against 33,102) differ. The record is renewed by the release run. The routed-layer check as it now stands fails on the eight hops into the lanes' pins, which this build's tree stage routed before their guides.
-- `build24p` (21 rounds of initial placement): its tree stage stopped on 1.11 um of M5 on a tap buffer's net into a lane's pin, which led to the guides for those nets (design review F14 and F15).
+`build25` (`runs/build25.rst`) is the build of main's RTL: `make lane top THREADS=12` on a clean clone of `c95ce3a`, its checkout moved to `f9ed9b1` for the top's tree stage (a fixed cell of the ring clock's delay chain found no free spot) and to `3fab023`, which changed no input of the flow, for sign-off and the own checks. Later commits change records and documents only. Its figures are in the table's last column. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them), and `runs/signoff.csv` now holds its figures. Flat timing and every own check passed, but for one port budget (below). It is not a release run: the clean `make signoff` of one commit, at one thread count from the start, is still to be made.
 
-| target | specification | release 1.0 | source |
-|---|---|---|---|
-| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +14.6 ps; top +4.0 ps; flat over both levels +1.6 ps | `signoff` on `lane-rtl-17` and `top-rtl-16`; flat timing on `top-rtl-16` |
-| hold | WNS >= 0 at every corner | lane +5.5 ps; top +1.2 ps at FF; flat +1.1 ps at FF (`eq_sinr[36]`) | same |
-| equalizer inputs, flat | 6 ps of setup at SS, 2 ps of hold at FF (specified after release 1.0) | 1.6 ps and 1.1 ps, short of the margin | flat timing on `top-rtl-16` |
-| throughput | at least 7.975 REs a cycle (9.8 GRE/s) | 8.000 | bench `+test=workload` |
-| latency, last RE in to last LLR out | at most 22 cycles | 18 | bench `+test=latency` |
-| size | about 175,000 placed cells, 32 SRAMs | 175,761 cells over both levels (fill and taps aside); 32 SRAMs | own check on `top-rtl-16` |
-| lane utilization | 53% in a 1:1.2 outline | 53.20% in the frozen outline | own check |
-| die areas | lane at most 15,045 um2, top at most 151,077 um2 | lane 111.888 x 134.460 um (15,044 um2); top 481.950 x 313.470 um (151,077 um2) | `signoff` (goals passed) |
-| pin edges | ingress west, output east, clock, ring and scan south | `scan_in` on the west edge and `scan_out` on the east: missed | top floorplan check on `top-rtl-16` |
-| channels between lanes | at most 10 um | 9.936 to 9.984 um | own check |
-| SLVT share | at most 25% of cells | 8.5% of both levels' cells | own check |
-| hold buffers | under 10% of cell area, each partition alone | top alone 10.9%: missed; each lane 8.0%; 8.9% over both levels | own check, every kind of hold cell counted |
-| clock insertion and skew | 595 ps and 100 ps over both levels | 531.2 ps; skew 92.1 ps at SS (65.8 ps at FF) | flat timing and own check on `top-rtl-16` |
-| tap arrival spread | 20 ps at SS and FF, the tree on M6 and M7 | 13.6 ps at SS, 15.5 ps at FF after seven trim swaps; the tree leaves M6 and M7 on six nets: missed | own checks |
-| partition hold budgets | both sides meet each lane port group's figure | outside hold short at every lane output group, by up to 45.1 ps: missed | `scripts/port_slack.tcl` (`doc/port_budgets.rst`) |
-| static IR drop | 1% lane, 2% top | lane 0.61% on VDD, 0.68% on VSS; top 1.70% on VDD, 1.91% on VSS | `signoff` |
-| IR feed (the project's assumption) | not given | the top's 2% holds with bumps on a pitch of at most 50 um for each rail; 2.73% and 7.15% at 100 um, 5.92% and 19.31% at 150 um | `signoff --only ir` on `top-rtl-16` (`runs/top_ir_feed.rst`) |
-| hand-off constraints | read by chip integration | sourced a missing file and a sign-off procedure: missed | `make views` (`views-sdc`) on the release's databases |
-| DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | `signoff` |
-| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | `signoff` on `lane-rtl-17` and `top-rtl-16`; top coverage: `make ci` on `878c56e` (lines 100%, branches 99.7%) |
+![routed top level of build25](doc/images/dmp_top_build25.png)
 
-The rows marked missed are targets that release 1.0 was found to miss after it was tagged, by checks written since (`doc/design_review.rst`, Faults found in release 1.0).
+The routed top of `build25`: the eight lanes in two rows about the spine, the top's cells in grey, the H-tree in red from the root at the south edge up the middle channel to the eight lane taps, and the pins in red on the west (equalizer), east (codeword) and south (clocks, resets, ring and scan) edges. Made with `scripts/layout_picture.py` from `6_final.odb`, with pins shown.
+
+| target | specification | release 1.0 | `build25` | source |
+|---|---|---|---|---|
+| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +14.6 ps; top +4.0 ps; flat over both levels +1.6 ps | lane +12.0 ps; top +5.2 ps; flat +5.2 ps | `signoff` at each level; flat timing |
+| hold | WNS >= 0 at every corner | lane +5.5 ps; top +1.2 ps at FF; flat +1.1 ps at FF (`eq_sinr[36]`) | lane +3.0 ps; top +4.6 ps at FF; flat +4.0 ps at FF | same |
+| equalizer inputs, flat | 6 ps of setup at SS, 2 ps of hold at FF (specified after release 1.0) | 1.6 ps and 1.1 ps, short of the margin | 16.9 ps and 8.6 ps | flat timing |
+| throughput | at least 7.975 REs a cycle (9.8 GRE/s) | 8.000 | 8.000, and 8.000 for symbols of 17 to 24 slots (`three_beat`) | bench `+test=workload` |
+| latency, last RE in to last LLR out | at most 22 cycles | 18 | 18 | bench `+test=latency` |
+| size | about 175,000 placed cells, 32 SRAMs | 175,761 cells over both levels (fill and taps aside); 32 SRAMs | 177,863 cells over both levels as the SLVT check counts them; 32 SRAMs | own check |
+| lane utilization | 53% in a 1:1.2 outline | 53.20% in the frozen outline | 53.54% | own check |
+| die areas | lane at most 15,045 um2, top at most 151,077 um2 | lane 111.888 x 134.460 um (15,044 um2); top 481.950 x 313.470 um (151,077 um2) | unchanged | `signoff` (goals) |
+| pin edges | ingress west, output east, clock, ring and scan south | `scan_in` on the west edge and `scan_out` on the east: missed | as the target | top floorplan check |
+| channels between lanes | at most 10 um | 9.936 to 9.984 um | 9.936 to 9.984 um | own check |
+| SLVT share | at most 25% of cells | 8.5% of both levels' cells | 7.9% | own check |
+| hold buffers | under 10% of cell area, each partition alone | top alone 10.9%: missed; each lane 8.0%; 8.9% over both levels | top 8.2%; each lane 9.96%; 9.4% over both levels | own check, every kind of hold cell counted |
+| clock insertion and skew | 595 ps and 100 ps over both levels | 531.2 ps; skew 92.1 ps at SS (65.8 ps at FF) | 484.5 ps; skew 68.7 ps at SS | flat timing and own check |
+| tap arrival spread | 20 ps at SS and FF, the tree on M6 and M7 | 13.6 ps at SS, 15.5 ps at FF after seven trim swaps; the tree leaves M6 and M7 on six nets: missed | 3.3 ps at SS, 2.9 ps at FF with no trim swap; 17 nets on M6 and M7 | own checks |
+| partition hold budgets | both sides meet each lane port group's figure | outside hold short at every lane output group, by up to 45.1 ps: missed | every group met on both sides in both modes but one: outside setup at SS in `func` at `u_lane7/scan_out[1]`, -35.0 ps against the budget of 406.9 ps: missed | `scripts/port_slack.tcl` (`make port-budgets`) |
+| static IR drop | 1% lane, 2% top | lane 0.61% on VDD, 0.68% on VSS; top 1.70% on VDD, 1.91% on VSS | lane 0.70%; top 1.71% on VDD, 1.87% on VSS | `signoff` |
+| IR feed (the project's assumption) | not given | the top's 2% holds with bumps on a pitch of at most 50 um for each rail; 2.73% and 7.15% at 100 um, 5.92% and 19.31% at 150 um | not rerun | `signoff --only ir` (`runs/top_ir_feed.rst`) |
+| hand-off constraints | read by chip integration | sourced a missing file and a sign-off procedure: missed | views not built | `make views` (`views-sdc`) |
+| DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | `signoff` |
+| mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | lane 30/30 and 19/20, 100% and 100%, the survivor being the lane's `port_reset` stuck at 0, which no output can show (design review P1); top 29/30 and 20/20, 100% and 99.7%, the survivor being mutant 1 as in release 1.0 | `signoff` |
+
+The rows marked missed are targets that release 1.0 was found to miss after it was tagged, by checks written since (`doc/design_review.rst`, Faults found in release 1.0). The figures of `build25` come from its own runs of `signoff` and the own checks, named in `runs/build25.rst`.
 
 Open:
 
-- a top of main's head through sign-off, flat timing and every own check, then a clean `make signoff` of the final commit for release 1.1, with the perturbed build's record within 2% of it. At 8 threads the whole of `make signoff` takes about 6.5 hours (`build24`: both levels through global route in 2 h, the top's detailed route about 2.5 h), more than a session leaves before its landing;
-- no build with the tree stage of `ffdbb54` and later (the capture registers' second match, the hops into the lanes' pins, the fence's 0.45-um windows) has been routed; probes of that stage pass on `build24p`'s placement and are in `runs/build24.rst`;
-- placement below an overflow of about 0.11 still diverges at times; gpl's revert keeps the outcome within 0.5% of HPWL in the five builds so far;
+- a clean `make signoff` of one commit for release 1.1, at one thread count from the start, with a perturbed build's record within 2% of it. At 12 threads `build25` took 1 h 40 min of detailed route at the top and about 3 h from the lane's synthesis to the top's final database, with 55 minutes of the top's sign-off after it;
+- the lane passes its hold-buffer target by 0.04 points (9.96%): its tree came out about 15 ps longer than `build24`'s, and hold repair followed it at every input (`runs/build25.rst`);
+- the capture registers' chain steps by a BUFx4 stage (about 25 ps), so on `build25` it gave 11.3 ps of lead in place of 30 ps, and hold repair made up the rest at the ports;
+- the lane's `port_reset` stuck at 0 survives the lane's mutant check, since no output of `dmp_top` can show it; the lane's assertion `ports_quiet_in_reset` catches it with assertions on;
+- placement below an overflow of about 0.11 can still diverge; gpl's revert keeps the outcome within 0.5% of HPWL in the six builds so far;
 - the tree stage does not measure the routed tree; the ECO's trim does, once the whole top is routed;
 - the ring tree is balanced only at placement estimates; it is not routed as a fixed path;
-- the func-mode assertion that `scan_en` stays low is open for a later release, since the bench is locked (`doc/verification.rst`);
+- the func-mode assertion that `scan_en` stays low is not yet in the testbench (`doc/verification.rst`);
 - a customary flip-chip pitch of 100 um or more misses the top's 2%, and no M8 or M9 change closes it (`runs/top_ir_feed.rst`);
-- the lane's SRAM clock wire rule (`flow/cts_dmp_lane.tcl`) is given in the form that `create_ndr` refuses, so it is not applied.
+- the lane's SRAM clock wire rule (`flow/cts_dmp_lane.tcl`) is given in the form that `create_ndr` refuses, so it is not applied;
+- outside setup of the lane's scan outputs in `func`: on `build25` the top's chain 1 runs from `u_lane7/scan_out[1]` on the west to `cw_llr[49]_reg` at the east edge (scan stage's report), 35.0 ps beyond the half period that the budget gives it at SS. Sign-off's slack check passes the path over both levels, and in `func` `scan_en` is held low;
+- hand-off views of `build25` were not built.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
