@@ -142,8 +142,9 @@ By the scan stage's report the top's chain 1 goes on from lane 7's ``scan_out[1]
 to ``cw_llr[49]_reg``, an output register at the east edge, and the path takes 35 ps more than the half period that the budget leaves outside
 (``top-rtl-16``: +68.1 ps). Every other group of both levels met its figures on both sides, in both
 modes at SS and FF. The path is timed by sign-off over both levels and passes there, and in ``func``
-``scan_en`` is held low, so it carries no data in operation. The miss stays open. ``make views`` was
-not run on this build.
+``scan_en`` is held low, so it carries no data in operation. The miss stays open. ``make views`` then built the hand-off views on
+``c55f7a2``'s checkout, whose flow inputs are ``3fab023``'s: every resolved SDC of both levels, modes and
+corners read stand-alone against the project's worst slacks, and the manifest lists 45 files.
 
 Sign-off
 --------

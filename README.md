@@ -21,7 +21,7 @@ Main mends six faults of the RTL at the ports, each with a bench run that fails 
 
 The interface and specification were corrected on ten points, and the hold-buffer check counts the ECO's delay cells (design review F17). Since release 1.0 main also has every scan pin on the south edge, the flow's own mirroring in place of `optimize_mirroring`, a brake on the top's global placement, the equalizer's capture registers on a tree of their own, the H-tree fixed on M6 and M7 with the hops into the lanes' pins on guides of their own, a global route fallback, hold figures for the lanes' output groups, resolved hand-off SDCs and shift views, the supply feed stated as the chip's requirement, and the conditions behind the case constants (`runs/build22.rst`, `runs/build24.rst` and the records they name).
 
-`build25` (`runs/build25.rst`) is the build of main's RTL: `make lane top THREADS=12` on a clean clone of `c95ce3a`, its checkout moved to `f9ed9b1` for the top's tree stage (a fixed cell of the ring clock's delay chain found no free spot) and to `3fab023`, which changed no input of the flow, for sign-off and the own checks. Later commits change records and documents only. Its figures are in the table's last column. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them), and `runs/signoff.csv` now holds its figures. Flat timing and every own check passed, but for one port budget (below). It is not a release run: the clean `make signoff` of one commit, at one thread count from the start, is still to be made.
+`build25` (`runs/build25.rst`) is the build of main's RTL: `make lane top THREADS=12` on a clean clone of `c95ce3a`, its checkout moved to `f9ed9b1` for the top's tree stage (a fixed cell of the ring clock's delay chain found no free spot) and to `3fab023`, which changed no input of the flow, for sign-off and the own checks. Later commits change records and documents only. Its figures are in the table's last column. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them), and `runs/signoff.csv` now holds its figures. Flat timing and every own check passed, but for one port budget (below), and `make views` built the hand-off views. It is not a release run: the clean `make signoff` of one commit, at one thread count from the start, is still to be made.
 
 ![routed top level of build25](doc/images/dmp_top_build25.png)
 
@@ -46,7 +46,7 @@ The routed top of `build25`: the eight lanes in two rows about the spine, the to
 | partition hold budgets | both sides meet each lane port group's figure | outside hold short at every lane output group, by up to 45.1 ps: missed | every group met on both sides in both modes but one: outside setup at SS in `func` at `u_lane7/scan_out[1]`, -35.0 ps against the budget of 406.9 ps: missed | `scripts/port_slack.tcl` (`make port-budgets`) |
 | static IR drop | 1% lane, 2% top | lane 0.61% on VDD, 0.68% on VSS; top 1.70% on VDD, 1.91% on VSS | lane 0.70%; top 1.71% on VDD, 1.87% on VSS | `signoff` |
 | IR feed (the project's assumption) | not given | the top's 2% holds with bumps on a pitch of at most 50 um for each rail; 2.73% and 7.15% at 100 um, 5.92% and 19.31% at 150 um | not rerun | `signoff --only ir` (`runs/top_ir_feed.rst`) |
-| hand-off constraints | read by chip integration | sourced a missing file and a sign-off procedure: missed | views not built | `make views` (`views-sdc`) |
+| hand-off constraints | read by chip integration | sourced a missing file and a sign-off procedure: missed | resolved SDCs of both levels, each mode and corner, read stand-alone against the project's worst slacks; 45 files in the manifest | `make views` (`views-sdc`) |
 | DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | `signoff` |
 | mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | lane 30/30 and 19/20, 100% and 100%, the survivor being the lane's `port_reset` stuck at 0, which no output can show (design review P1); top 29/30 and 20/20, 100% and 99.7%, the survivor being mutant 1 as in release 1.0 | `signoff` |
 
@@ -64,8 +64,7 @@ Open:
 - the func-mode assertion that `scan_en` stays low is not yet in the testbench (`doc/verification.rst`);
 - a customary flip-chip pitch of 100 um or more misses the top's 2%, and no M8 or M9 change closes it (`runs/top_ir_feed.rst`);
 - the lane's SRAM clock wire rule (`flow/cts_dmp_lane.tcl`) is given in the form that `create_ndr` refuses, so it is not applied;
-- outside setup of the lane's scan outputs in `func`: on `build25` the top's chain 1 runs from `u_lane7/scan_out[1]` on the west to `cw_llr[49]_reg` at the east edge (scan stage's report), 35.0 ps beyond the half period that the budget gives it at SS. Sign-off's slack check passes the path over both levels, and in `func` `scan_en` is held low;
-- hand-off views of `build25` were not built.
+- outside setup of the lane's scan outputs in `func`: on `build25` the top's chain 1 runs from `u_lane7/scan_out[1]` on the west to `cw_llr[49]_reg` at the east edge (scan stage's report), 35.0 ps beyond the half period that the budget gives it at SS. Sign-off's slack check passes the path over both levels, and in `func` `scan_en` is held low.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
