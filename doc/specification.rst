@@ -761,7 +761,7 @@ Each SRAM is taken as its model's power over the workload plus 4 mW (estimate), 
 Test
 ----
 
-Every flop is on a scan chain except the stages of the reset synchronizers. Each level has three chains, two on ``clk`` and one on ``ring_clk``, and no chain mixes clocks. At the top each chain runs from its ``scan_in`` bit through lanes 0 to 7 in ring order, as the RTL links them, and then through the top's segment to its ``scan_out`` bit. The two ``clk`` chains of each level are balanced. The flow stitches each segment by location, column by column, in the direction that ends it nearest the pin it ends on: the top's segments start at ``u_lane7``'s scan outputs and end at the ``scan_out`` ports on the south edge. The chain ports carry data only in shift, so they are timed at the shift period, and their setup checks against the main period in ``func`` are dropped (:doc:`interface`, Test controls). Until run ``top-rtl-9`` the top's segments came first and ended at ``u_lane0``'s scan inputs; sign-off's equivalence checks then found those macro inputs rewired against the RTL, so the segments moved behind the lanes. The chain lengths of the signed-off design are given in the Scan section of :doc:`integration`.
+Every flop is on a scan chain except the stages of the reset synchronizers. Each level has three chains, two on ``clk`` and one on ``ring_clk``, and no chain mixes clocks. At the top each chain runs from its ``scan_in`` bit through lanes 0 to 7 in ring order, as the RTL links them, and then through the top's segment to its ``scan_out`` bit. The two ``clk`` chains of each level are balanced. The flow stitches each segment by location, column by column. A lane splits its two ``clk`` chains at the median x and runs each towards the pin it ends on. The top splits them at the median height, so that both run the length of the spine, and starts each next to ``u_lane7``'s scan output on the spine's west end, because that output has half a main period outside the lane in ``func`` (:doc:`port_budgets`, Lane ports). The top's segments end at the ``scan_out`` ports on the south edge. Until ``build25`` the top ran its segments towards these ports, and chain 1 started at the spine's east end, 475 um from ``u_lane7``. The chain ports carry data only in shift, so they are timed at the shift period, and their setup checks against the main period in ``func`` are dropped (:doc:`interface`, Test controls). Until run ``top-rtl-9`` the top's segments came first and ended at ``u_lane0``'s scan inputs; sign-off's equivalence checks then found those macro inputs rewired against the RTL, so the segments moved behind the lanes. The chain lengths of the signed-off design are given in the Scan section of :doc:`integration`.
 
 Clock gates are ``dmp_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` (the clock trim takes one to its LVT twin in ``top-rtl-16``). ``scan_en`` drives the test enable, and the domain's reset is ORed into the functional enable, because a synchronous reset must reach the flops behind a closed gate. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive the resets. The ASAP7 platform's default list of cells not to use contains the scan flops (``SDF*``) and the clock gates (``ICG*``), and the flow lifts that restriction for the cells the design uses.
 

@@ -37,8 +37,8 @@ proc clock_port {iterm} {
   return ""
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
+proc centre {object} {
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -54,28 +54,36 @@ foreach inst [$block getInsts] {
   dict lappend flops_of $port $inst
 }
 
-# where chain number index ends: a block's scan input where scan_chain_end names one, else the scan
-# output port
+# where chain number index starts and ends: a block's scan output where scan_chain_start names one and a
+# block's scan input where scan_chain_end names one, else the scan ports
 proc chain_end_location {index} {
   global block scan_chain_end
   if {[info exists scan_chain_end]} {
     lassign $scan_chain_end end_inst end_pin
-    set box [[[$block findInst $end_inst] findITerm "$end_pin\[$index\]"] getBBox]
-  } else {
-    set box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    return [centre [[$block findInst $end_inst] findITerm "$end_pin\[$index\]"]]
   }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [centre [lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0]]
+}
+
+proc chain_start_location {index} {
+  global block scan_chain_start
+  lassign $scan_chain_start start_inst start_pin
+  return [centre [[$block findInst $start_inst] findITerm "$start_pin\[$index\]"]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
 # chains by location
-# a clock with two chains is split at the median height, so that each chain still spans the block from
-# the west edge to the east one. within a chain the flops are taken column by column, up one and down
-# the next.
+# a clock with two chains is split at the median of scan_split (width or height). within a chain the
+# flops are taken column by column, up one and down the next.
 set column_width [expr {round($scan_column_um * $dbu)}]
 set core_left [[$block getCoreArea] xMin]
+set split_index [dict get {width 1 height 2} $scan_split]
 set chains {}
 dict for {clock count} $scan_chains {
-  set flops [lsort -integer -index 1 [lmap inst [dict get $flops_of $clock] {list $inst {*}[centre $inst]}]]
+  set flops [lsort -integer -index $split_index [lmap inst [dict get $flops_of $clock] {list $inst {*}[centre $inst]}]]
   set size [expr {int(ceil([llength $flops] / double($count)))}]
   for {set part 0} {$part < $count} {incr part} {
     set members {}
@@ -86,11 +94,20 @@ dict for {clock count} $scan_chains {
       lappend members [list $inst $column $key]
     }
     set members [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {lindex $entry 0}]
-    # the chain runs towards the pin that it ends on
-    lassign [chain_end_location [expr {[llength $chains] / 2}]] end_x end_y
-    lassign [centre [lindex $members 0]] first_x first_y
-    lassign [centre [lindex $members end]] last_x last_y
-    if {abs($first_x - $end_x) + abs($first_y - $end_y) < abs($last_x - $end_x) + abs($last_y - $end_y)} {
+    # a chain behind a block's scan output starts next to it, because that output has half a functional
+    # period outside the block, where the top's own scan_out ports are timed in shift only. any other
+    # chain runs towards the pin that it ends on.
+    set index [expr {[llength $chains] / 2}]
+    set first [centre [lindex $members 0]]
+    set last [centre [lindex $members end]]
+    if {[info exists scan_chain_start]} {
+      set start [chain_start_location $index]
+      set reverse [expr {[distance $last $start] < [distance $first $start]}]
+    } else {
+      set end [chain_end_location $index]
+      set reverse [expr {[distance $first $end] < [distance $last $end]}]
+    }
+    if {$reverse} {
       set members [lreverse $members]
     }
     lappend chains $clock $members

@@ -64,6 +64,7 @@ set repair_max_utilization 80
 
 # scan
 set scan_column_um 6.0
+set scan_split width
 set scan_tail_exclude {*stage_first*}
 
 # clock tree

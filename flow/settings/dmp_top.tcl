@@ -97,6 +97,8 @@ set repair_max_utilization 98
 
 # scan
 set scan_column_um 6.0
+# both chains of clk span the spine from lane 7's scan outputs at its west end
+set scan_split height
 set scan_tail_exclude {*stage_first*}
 # the top's own segment of each chain follows the lanes', so that the lanes' scan inputs stay as in the RTL
 set scan_chain_start {u_lane7 scan_out}
