@@ -47,6 +47,8 @@ Checks
      - behind a long ``cw_ready`` stall, from an empty block and with no input gap, exactly 31 one-beat symbols are taken
    * - bank conflicts
      - each lane's ``CONFLICTS`` is at most the sum of W - 4 over its bursts, where W is the number of bank words the lane writes in a burst and a burst ends when a symbol is taken after every earlier symbol has left the output (``+test=latency``, ``+test=saturation``, the corner case)
+   * - test controls
+     - ``scan_en`` and ``scan_mode`` are low at every rising edge of ``clk`` and ``ring_clk`` from time zero, as functional operation requires (:doc:`interface`, Test controls). ``+scan_en_pulse=N`` raises ``scan_en`` for one ``clk`` cycle at cycle N, and the check then fails the run (seen with ``+test=latency +scan_en_pulse=500``: ``BENCH FAIL latency: cycle 500``)
    * - watchdog
      - any run fails after 20,000 cycles without a transfer at either port or on the ring, or after 600,000 cycles in all
 
@@ -255,13 +257,6 @@ A short Icarus simulation (``tb/reset_xcheck.sv``, module ``reset_xcheck``) chec
 Both resets are low from time zero for exactly their minimum lengths (16 ``clk`` and 8 ``ring_clk`` cycles). ``scan_en`` and ``scan_mode`` are low, ``cw_ready`` is high and ``eq_valid`` and ``ring_in_valid`` are low, while every data input (``eq_i``, ``eq_q``, ``eq_sinr``, ``eq_desc``, ``ring_in_data``, ``scan_in``) stays unknown. From the last cycle of each reset on, ``eq_ready``, ``cw_valid``, ``cw_count``, ``cw_first``, ``cw_last``, ``cw_codeword_first``, ``cw_codeword_last``, ``cw_qm`` and ``cw_context`` are sampled on every rising ``clk`` edge for 300 cycles, and ``ring_out_valid`` on every rising ``ring_clk`` edge for 30 cycles. An unknown or floating bit fails the check, and so does an ``eq_ready`` that never rises in the 300 cycles. It prints ``XCHECK PASS`` or ends with ``$fatal``, so that the simulator exits non-zero.
 
 Built with ``-DXCHECK_NO_RESET``, the simulation holds both resets high from power-up, and the check must fail.
-
-Open for a later release
-------------------------
-
-The check below is missing and is left for a later release.
-
-- An assertion that ``scan_en`` is low at every edge of ``clk`` and ``ring_clk`` in functional operation (from the first cycle of the resets while ``scan_mode`` is low), and that ``scan_mode`` is stable at every edge of both clocks. Every functional run drives both low from time zero, and sign-off's equivalence compares the netlists with ``scan_en`` at 0, so nothing checks the conditions of the Test controls section of :doc:`interface`, on which the constants of mode ``func`` and its setup exceptions on the chain ports rest.
 
 Readings of the specification
 ------------------------------

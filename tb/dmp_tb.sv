@@ -232,6 +232,32 @@ module dmp_tb;
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
+  // test controls
+  // every run is functional operation, in which scan_en and scan_mode stay low at every edge of both
+  // clocks. the constants of mode func and its setup exceptions on the chain ports rest on this.
+  // +scan_en_pulse=N raises scan_en for one clk cycle at cycle N, to see the check fail.
+  task automatic check_test_controls(input string clock_name);
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0)
+      fail($sformatf("scan_en %b and scan_mode %b at a %s edge", scan_en, scan_mode, clock_name));
+  endtask
+
+  always @(posedge clk)
+    check_test_controls("clk");
+
+  always @(posedge ring_clk)
+    check_test_controls("ring_clk");
+
+  initial begin
+    int pulse_cycle;
+    if ($value$plusargs("scan_en_pulse=%d", pulse_cycle)) begin
+      wait (cycle == pulse_cycle);
+      @(negedge clk);
+      scan_en = 1'b1;
+      @(negedge clk);
+      scan_en = 1'b0;
+    end
+  end
+
   // main-domain monitor
   always @(posedge clk) begin
     logic [511:0] want;
