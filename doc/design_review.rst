@@ -237,6 +237,16 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
      - minor
      - The check takes the prefixes ``eco_hold_``, ``hold_endpoint_`` and ``hold``, each followed by a digit. No published figure changed, since neither level's settings give the ECO delay cells.
      - ``make check-targets-hold-case``, whose case adds an endpoint buffer and an ECO delay cell
+   * - F18
+     - The top's scan stage split its ``clk`` chains at the median x, against its own comment, and ran each towards its ``scan_out`` port. Chain 1 then started 475 um from ``u_lane7``'s scan output, and the hop missed the lane's half-period budget outside by 35.0 ps in ``func`` at SS on ``build25``.
+     - moderate
+     - The split is a setting, the top's at the median height, and a chain behind a block's scan output starts next to it. On ``build26`` the lanes' ``scan_out`` group keeps 174.8 ps outside. The lane's split is unchanged and its databases came out byte-identical.
+     - ``make port-budgets`` on ``build26`` (``runs/build26.rst``)
+   * - F19
+     - The tree stage's fence below M6 leaves a window about every pin of the clock path, for any net, and its own check of the routed tree passes pieces up to 1 um. On ``build26`` ``htree_level_1`` dropped to M5 for 0.13 um inside the window of ``htree_column_1/A``, and the routed-layer check fails on it.
+     - minor
+     - Open. A fence with only the routed net's own windows, or the own check's rule in the stage, would stop the stage before global route.
+     - ``make check-htree-layers`` on ``build26``
 
 Faults found at the ports
 -------------------------

@@ -21,50 +21,50 @@ Main mends six faults of the RTL at the ports, each with a bench run that fails 
 
 The interface and specification were corrected on ten points, and the hold-buffer check counts the ECO's delay cells (design review F17). Since release 1.0 main also has every scan pin on the south edge, the flow's own mirroring in place of `optimize_mirroring`, a brake on the top's global placement, the equalizer's capture registers on a tree of their own, the H-tree fixed on M6 and M7 with the hops into the lanes' pins on guides of their own, a global route fallback, hold figures for the lanes' output groups, resolved hand-off SDCs and shift views, the supply feed stated as the chip's requirement, and the conditions behind the case constants (`runs/build22.rst`, `runs/build24.rst` and the records they name).
 
-`build25` (`runs/build25.rst`) is the build of main's RTL: `make lane top THREADS=12` on a clean clone of `c95ce3a`, its checkout moved to `f9ed9b1` for the top's tree stage (a fixed cell of the ring clock's delay chain found no free spot) and to `3fab023`, which changed no input of the flow, for sign-off and the own checks. Later commits change records and documents only. Its figures are in the table's last column. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them), and `runs/signoff.csv` now holds its figures. Flat timing and every own check passed, but for one port budget (below), and `make views` built the hand-off views. It is not a release run: the clean `make signoff` of one commit, at one thread count from the start, is still to be made.
+`build26` (`runs/build26.rst`) is the build of main: the RTL of `c95ce3a` and the flow of `f47b983`, whose scan stage starts both of the top's `clk` chains next to `u_lane7`'s scan outputs. It ran `make lane top THREADS=12` on a clean clone of `f47b983`, with `build/` holding a copy of `build25`'s levels (`runs/build25.rst`), so the lane's stages from the scan stage on reran and gave byte-identical databases and views, and the top reran from its scan stage on `build25`'s placement. Sign-off, the own checks and the views ran on the same checkout at `63d7461`, which adds the bench's check of the test controls and changes no input of the flow. Later commits change records and documents only. Its figures are in the table's last column. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them), and `runs/signoff.csv` now holds its figures. Flat timing and the port budgets of every group passed, and so did every own check but one: the routed-layer check of the clock path finds 0.13 um of M5 on `htree_level_1` (below). It is not a release run: the clean `make signoff` of one commit, at one thread count from the start, is still to be made.
 
-![routed top level of build25](doc/images/dmp_top_build25.png)
+![routed top level of build26](doc/images/dmp_top_build26.png)
 
-The routed top of `build25`: the eight lanes in two rows about the spine, the top's cells in grey, the H-tree in red from the root at the south edge up the middle channel to the eight lane taps, and the pins in red on the west (equalizer), east (codeword) and south (clocks, resets, ring and scan) edges. Made with `scripts/layout_picture.py` from `6_final.odb`, with pins shown.
+The routed top of `build26`: the eight lanes in two rows about the spine, the top's cells in grey, the H-tree in red from the root at the south edge up the middle channel to the eight lane taps, and the pins in red on the west (equalizer), east (codeword) and south (clocks, resets, ring and scan) edges. Made with `scripts/layout_picture.py` from `6_final.odb`, with pins shown.
 
-| target | specification | release 1.0 | `build25` | source |
+| target | specification | release 1.0 | `build26` | source |
 |---|---|---|---|---|
-| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +14.6 ps; top +4.0 ps; flat over both levels +1.6 ps | lane +12.0 ps; top +5.2 ps; flat +5.2 ps | `signoff` at each level; flat timing |
-| hold | WNS >= 0 at every corner | lane +5.5 ps; top +1.2 ps at FF; flat +1.1 ps at FF (`eq_sinr[36]`) | lane +3.0 ps; top +4.6 ps at FF; flat +4.0 ps at FF | same |
-| equalizer inputs, flat | 6 ps of setup at SS, 2 ps of hold at FF (specified after release 1.0) | 1.6 ps and 1.1 ps, short of the margin | 16.9 ps and 8.6 ps | flat timing |
+| main clock, setup at SS with 5% OCV and 25 ps uncertainty | 813.8 ps, WNS >= 0 | lane +14.6 ps; top +4.0 ps; flat over both levels +1.6 ps | lane +12.0 ps; top +9.1 ps; flat +9.1 ps | `signoff` at each level; flat timing |
+| hold | WNS >= 0 at every corner | lane +5.5 ps; top +1.2 ps at FF; flat +1.1 ps at FF (`eq_sinr[36]`) | lane +3.0 ps; top +3.9 ps at FF; flat +3.9 ps at FF | same |
+| equalizer inputs, flat | 6 ps of setup at SS, 2 ps of hold at FF (specified after release 1.0) | 1.6 ps and 1.1 ps, short of the margin | 16.9 ps and 5.1 ps | flat timing |
 | throughput | at least 7.975 REs a cycle (9.8 GRE/s) | 8.000 | 8.000, and 8.000 for symbols of 17 to 24 slots (`three_beat`) | bench `+test=workload` |
 | latency, last RE in to last LLR out | at most 22 cycles | 18 | 18 | bench `+test=latency` |
-| size | about 175,000 placed cells, 32 SRAMs | 175,761 cells over both levels (fill and taps aside); 32 SRAMs | 177,863 cells over both levels as the SLVT check counts them; 32 SRAMs | own check |
+| size | about 175,000 placed cells, 32 SRAMs | 175,761 cells over both levels (fill and taps aside); 32 SRAMs | 177,900 cells over both levels as the SLVT check counts them; 32 SRAMs | own check |
 | lane utilization | 53% in a 1:1.2 outline | 53.20% in the frozen outline | 53.54% | own check |
 | die areas | lane at most 15,045 um2, top at most 151,077 um2 | lane 111.888 x 134.460 um (15,044 um2); top 481.950 x 313.470 um (151,077 um2) | unchanged | `signoff` (goals) |
 | pin edges | ingress west, output east, clock, ring and scan south | `scan_in` on the west edge and `scan_out` on the east: missed | as the target | top floorplan check |
 | channels between lanes | at most 10 um | 9.936 to 9.984 um | 9.936 to 9.984 um | own check |
 | SLVT share | at most 25% of cells | 8.5% of both levels' cells | 7.9% | own check |
-| hold buffers | under 10% of cell area, each partition alone | top alone 10.9%: missed; each lane 8.0%; 8.9% over both levels | top 8.2%; each lane 9.96%; 9.4% over both levels | own check, every kind of hold cell counted |
-| clock insertion and skew | 595 ps and 100 ps over both levels | 531.2 ps; skew 92.1 ps at SS (65.8 ps at FF) | 484.5 ps; skew 68.7 ps at SS | flat timing and own check |
-| tap arrival spread | 20 ps at SS and FF, the tree on M6 and M7 | 13.6 ps at SS, 15.5 ps at FF after seven trim swaps; the tree leaves M6 and M7 on six nets: missed | 3.3 ps at SS, 2.9 ps at FF with no trim swap; 17 nets on M6 and M7 | own checks |
-| partition hold budgets | both sides meet each lane port group's figure | outside hold short at every lane output group, by up to 45.1 ps: missed | every group met on both sides in both modes but one: outside setup at SS in `func` at `u_lane7/scan_out[1]`, -35.0 ps against the budget of 406.9 ps: missed | `scripts/port_slack.tcl` (`make port-budgets`) |
+| hold buffers | under 10% of cell area, each partition alone | top alone 10.9%: missed; each lane 8.0%; 8.9% over both levels | top 8.3%; each lane 9.96%; 9.4% over both levels | own check, every kind of hold cell counted |
+| clock insertion and skew | 595 ps and 100 ps over both levels | 531.2 ps; skew 92.1 ps at SS (65.8 ps at FF) | 483.3 ps; skew 66.7 ps at SS | flat timing and own check |
+| tap arrival spread | 20 ps at SS and FF, the tree on M6 and M7 | 13.6 ps at SS, 15.5 ps at FF after seven trim swaps; the tree leaves M6 and M7 on six nets: missed | 2.8 ps at SS, 2.2 ps at FF with no trim swap; 16 of 17 nets on M6 and M7, `htree_level_1` with 0.13 um of M5: missed | own checks |
+| partition hold budgets | both sides meet each lane port group's figure | outside hold short at every lane output group, by up to 45.1 ps: missed | every group met on both sides in both modes; the lanes' `scan_out` keep 174.8 ps outside at SS in `func` (`build25`: -35.0 ps at `u_lane7/scan_out[1]`) | `scripts/port_slack.tcl` (`make port-budgets`) |
 | static IR drop | 1% lane, 2% top | lane 0.61% on VDD, 0.68% on VSS; top 1.70% on VDD, 1.91% on VSS | lane 0.70%; top 1.71% on VDD, 1.87% on VSS | `signoff` |
 | IR feed (the project's assumption) | not given | the top's 2% holds with bumps on a pitch of at most 50 um for each rail; 2.73% and 7.15% at 100 um, 5.92% and 19.31% at 150 um | not rerun | `signoff --only ir` (`runs/top_ir_feed.rst`) |
 | hand-off constraints | read by chip integration | sourced a missing file and a sign-off procedure: missed | resolved SDCs of both levels, each mode and corner, read stand-alone against the project's worst slacks; 45 files in the manifest | `make views` (`views-sdc`) |
 | DRC, LVS | `signoff` PASS | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | lane PASS; top PASS, DRC on the deck's 314 sampled windows of 1,568 | `signoff` |
 | mutants, coverage | 26/30 and 14/20; 90% lines and branches | lane 30/30 and 20/20, 100% and 100%; top 29/30 and 20/20, the one survivor being mutant 1, which no output can show (`doc/verification.rst`) | lane 30/30 and 19/20, 100% and 100%, the survivor being the lane's `port_reset` stuck at 0, which no output can show (design review P1); top 29/30 and 20/20, 100% and 99.7%, the survivor being mutant 1 as in release 1.0 | `signoff` |
 
-The rows marked missed are targets that release 1.0 was found to miss after it was tagged, by checks written since (`doc/design_review.rst`, Faults found in release 1.0). The figures of `build25` come from its own runs of `signoff` and the own checks, named in `runs/build25.rst`.
+The rows marked missed in the release 1.0 column are targets that release 1.0 was found to miss after it was tagged, by checks written since (`doc/design_review.rst`, Faults found in release 1.0). In the `build26` column, missed marks that build's own miss. The figures of `build26` come from its own runs of `signoff` and the own checks, named in `runs/build26.rst`.
 
 Open:
 
-- a clean `make signoff` of one commit for release 1.1, at one thread count from the start, with a perturbed build's record within 2% of it. At 12 threads `build25` took 1 h 40 min of detailed route at the top and about 3 h from the lane's synthesis to the top's final database, with 55 minutes of the top's sign-off after it;
+- a clean `make signoff` of one commit for release 1.1, at one thread count from the start, with a perturbed build's record within 2% of it. At 12 threads `build25` took 1 h 40 min of detailed route at the top and about 3 h from the lane's synthesis to the top's final database, with 55 minutes of the top's sign-off after it (`build26`: 1 h 27 min of detailed route, 25 minutes of the top's sign-off);
 - the lane passes its hold-buffer target by 0.04 points (9.96%): its tree came out about 15 ps longer than `build24`'s, and hold repair followed it at every input (`runs/build25.rst`);
 - the capture registers' chain steps by a BUFx4 stage (about 25 ps), so on `build25` it gave 11.3 ps of lead in place of 30 ps, and hold repair made up the rest at the ports;
 - the lane's `port_reset` stuck at 0 survives the lane's mutant check, since no output of `dmp_top` can show it; the lane's assertion `ports_quiet_in_reset` catches it with assertions on;
 - placement below an overflow of about 0.11 can still diverge; gpl's revert keeps the outcome within 0.5% of HPWL in the six builds so far;
 - the tree stage does not measure the routed tree; the ECO's trim does, once the whole top is routed;
 - the ring tree is balanced only at placement estimates; it is not routed as a fixed path;
-- the func-mode assertion that `scan_en` stays low is not yet in the testbench (`doc/verification.rst`);
 - a customary flip-chip pitch of 100 um or more misses the top's 2%, and no M8 or M9 change closes it (`runs/top_ir_feed.rst`);
 - the lane's SRAM clock wire rule (`flow/cts_dmp_lane.tcl`) is given in the form that `create_ndr` refuses, so it is not applied;
-- outside setup of the lane's scan outputs in `func`: on `build25` the top's chain 1 runs from `u_lane7/scan_out[1]` on the west to `cw_llr[49]_reg` at the east edge (scan stage's report), 35.0 ps beyond the half period that the budget gives it at SS. Sign-off's slack check passes the path over both levels, and in `func` `scan_en` is held low.
+- hold at FF keeps 3.9 ps at the top and over both levels on `build26`, and the lanes' `scan_out` keep 7.1 ps beyond their hold figure outside;
+- the routed-layer check of the clock path fails on `build26`: `htree_level_1` moves down one M6 track by 0.13 um of M5 where it passes over column 1's buffers. The tree stage's fence leaves a window about every pin of the clock path, and the jog lies in the window of `htree_column_1/A`, another net's pin; the stage's own check lets pieces up to 1 um pass (design review F19, `runs/build26.rst`).
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
