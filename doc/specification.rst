@@ -530,7 +530,7 @@ A lane's tap is its ``clk`` pin at the middle of its spine edge, about 358 um of
 
 The script (``flow/cts_dmp_top.tcl``) builds the tree from the database: it finds the lanes' ``clk`` pins, takes the column positions from them and the root from the ``clk`` pin, and fixes its buffers on free row sites at the computed points. Each branch point has one BUFx16f; each lane has a BUFx12f tap buffer 2 um inside the spine at its pin, so that every buffer of a level drives the same load. The nets above the taps carry double width and spacing on M6 and M7, and the global router keeps every clock net that drives only buffers on those two layers. Each of the top's main-domain sinks joins the nearest column's local tree, which the tree builder grows from a buffer beside the column node, with a tree of its own behind each clock gate. A chain of BUFx4 delay buffers ahead of each local root brings the column's mean register arrival at the slow corner to within half a buffer of the lanes' registers, whose arrival is the tap's plus the lane's own insertion read from its timing view (190.6 ps at SS and 112.4 ps at FF, the mean over the 2,402 registers of ``lane-rtl-17``).
 
-The clock path from the ``clk`` pin to the lanes' ``clk`` pins is routed alone in the tree stage, once placement is final, with the layers below M6 closed under its guides but for a window of 0.45 um about each pin, and its wires are then fixed, so that the later routers route every other net around them. A window is open to every net routed with it, so a net whose guides cross the window of another net's pin, on a cell that it does not connect, is routed in an earlier pass, with that window closed: ``htree_level_1``, which runs along the spine over the column nodes 1 and 2, goes before the nets of those nodes' pins. Each pass keeps the nets already routed, and its routes must meet the layer rule below before they are fixed. Each pass runs in an OpenROAD process of its own, from the database that the pass before it wrote, since the detailed router reads a block's obstructions only at its first run in a process; the stage then copies the routed wires back by name and checks them again. The last net before each lane's pin, from the tap buffer or from the delay chain behind it to the lane's M5 pin 2 um away across the lane's halo, is a leaf net to the global router, which put it on M2 to M5. It gets guides of its own on M6 and M7 along the line between its pins, with a via stack at each pin, and the same fence. The tree's nets and these hops are held to M6 and M7 outside the via stacks at their pins (``runs/htree_layers.rst``).
+The clock path from the ``clk`` pin to the lanes' ``clk`` pins is routed alone in the tree stage, once placement is final, with the layers below M6 closed under its guides but for a window of 0.45 um about each pin, and its wires are then fixed, so that the later routers route every other net around them. A window is open to every net routed with it, so a net whose guides cross the window of another net's pin, on a cell that it does not connect, is routed in an earlier pass, with that window closed: ``htree_level_1``, which runs along the spine over the column nodes 1 and 2, goes before the nets of those nodes' pins. Each pass keeps the nets already routed, and its routes must meet the layer rule below before they are fixed. Each pass runs in an OpenROAD process of its own, from the database that the pass before it wrote, since the detailed router reads a block's obstructions only at its first run in a process; the stage then copies the routed wires back by name and checks them again. The wires end on the pins of the cells as they then stand, so every placed cell on these nets, such as the delay buffers ahead of the column nodes, is set firm: the later stages' legalization would otherwise return a mirrored cell to its row's orientation, off the end of its net's wire. The last net before each lane's pin, from the tap buffer or from the delay chain behind it to the lane's M5 pin 2 um away across the lane's halo, is a leaf net to the global router, which put it on M2 to M5. It gets guides of its own on M6 and M7 along the line between its pins, with a via stack at each pin, and the same fence. The tree's nets and these hops are held to M6 and M7 outside the via stacks at their pins (``runs/htree_layers.rst``).
 
 The routed tree is trimmed in the ECO stage (``flow/eco.tcl``). Cells on the way to the latest and earliest registers and taps are swapped one threshold flavour faster or slower, while setup and hold keep their floors, until the top's registers lie within 92 ps and the taps within 16 ps of each other at SS. A flavour swap keeps the cell's outline and pins, so no wire changes. On ``top-rtl-16`` seven swaps brought the skew over both levels from 112.8 to 92.1 ps and the tap spread from 22.3 to 13.6 ps at SS (flat timing).
 

@@ -470,6 +470,21 @@ proc route_clock_fixed {report} {
   foreach net $nets {
     clock_route_faults $net
   }
+  # the wires end on the pins of the cells as they stand now, so those cells keep their places and
+  # orientations from here on. the delay buffers on these nets are placed, not fixed, and the global
+  # route stage's legalization would put a mirrored one back in its row's orientation, off the wire's
+  # end, and its net would lose the wire
+  set held 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+  puts "clock route cells held: $held placed cells on the clock path's nets set firm"
   # the other nets' guides are gone, and the global route stage routes them afresh
   return [llength $nets]
 }
