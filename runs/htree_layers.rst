@@ -447,3 +447,21 @@ On ``build27``'s ``6_final.odb`` the check fails on one net that passed on the s
 
 On ``5_2_cts.odb`` the same net had M2 0.04, M3 0.19, M4 0.50, M5 0.06, M6 4.09 and M7 37.63 um, so a
 stage after the tree stage changed its fixed wire. Which one was not read before this record was written.
+
+Cells on the fixed wires held in place (build28)
+------------------------------------------------
+
+The check, run on each of ``build27``'s stage databases, passed on ``5_2_cts.odb`` and found
+``htree_level_3_0`` without any routed wire on ``6_1_global_route.odb``; from ``6_2_route.odb`` on it
+failed as above, on the wire that the detailed router had made anew. Two of the net's loads, the delay
+buffers ``local_delay_ingress_0`` and ``local_delay_0_0``, were placed rather than fixed, and the
+global route stage's legalization had put them from MY and R180 back into R0 and MX, off the ends of
+the fixed wire. The tree stage now sets every placed cell with a pin on the clock path's nets firm once
+the wires are fixed (two cells on ``build28``). On ``build28`` (commit ``4ecd6c8``) the check passes on
+``6_1_global_route.odb`` and on ``6_final.odb``, with the tree stage's lengths:
+
+.. code-block:: text
+
+   htree_level_3_0   M2 0.04  M3 0.19  M4 0.50  M5 0.06  M6 4.09  M7 37.63   outside 0.00  ok
+   PASS: 17 nets, 0 failing
+
