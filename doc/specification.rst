@@ -528,7 +528,7 @@ The main clock is distributed by one scripted H-tree on M6 and M7. The root buff
 
 A lane's tap is its ``clk`` pin at the middle of its spine edge, about 358 um of tree from the root. The top's own flops are clocked by local trees from the column nodes, whose insertion is matched to a lane's internal tree. The H-tree script reports the tap arrivals at both corners as estimated at the tree stage, and ``scripts/check_targets.tcl`` reports them on the routed and extracted top (``build/flat_timing/tap_arrivals.txt``).
 
-The script (``flow/cts_dmp_top.tcl``) builds the tree from the database: it finds the lanes' ``clk`` pins, takes the column positions from them and the root from the ``clk`` pin, and fixes its buffers on free row sites at the computed points. Each branch point has one BUFx16f; each lane has a BUFx12f tap buffer 2 um inside the spine at its pin, so that every buffer of a level drives the same load. The nets above the taps carry double width and spacing on M6 and M7, and the global router keeps every clock net that drives only buffers on those two layers. Each of the top's main-domain sinks joins the nearest column's local tree, which the tree builder grows from a buffer beside the column node, with a tree of its own behind each clock gate. A chain of BUFx4 delay buffers ahead of each local root brings the column's mean register arrival at the slow corner to within half a buffer of the lanes' registers, whose arrival is the tap's plus the lane's own insertion read from its timing view (190.6 ps at SS and 112.4 ps at FF, the mean over the 2,402 registers of ``lane-rtl-17``).
+The script (``flow/cts_dmp_top.tcl``) builds the tree from the database: it finds the lanes' ``clk`` pins, takes the column positions from them and the root from the ``clk`` pin, and fixes its buffers on free row sites at the computed points. Each branch point has one BUFx16f; each lane has a BUFx12f tap buffer 2 um inside the spine at its pin, so that every buffer of a level drives the same load. The nets above the taps carry double width and spacing on M6 and M7, and the global router keeps every clock net that drives only buffers on those two layers. Each of the top's main-domain sinks joins the nearest column's local tree, which the tree builder grows from a buffer beside the column node, with a tree of its own behind each clock gate. The tree builder gives each tree's root net a rule of twice the layers' spacing. The tree stage keeps it on the clock layers (M6 and M7 here, M4 and M5 in the lane) and gives the layers below, where such a net has only the via stacks to its pins, their own spacing, so that the routed database reads clean when a later detailed route, the ECO's, loads it again. A chain of BUFx4 delay buffers ahead of each local root brings the column's mean register arrival at the slow corner to within half a buffer of the lanes' registers, whose arrival is the tap's plus the lane's own insertion read from its timing view (190.6 ps at SS and 112.4 ps at FF, the mean over the 2,402 registers of ``lane-rtl-17``).
 
 The clock path from the ``clk`` pin to the lanes' ``clk`` pins is routed alone in the tree stage, once placement is final, with the layers below M6 closed under its guides but for a window of 0.45 um about each pin, and its wires are then fixed, so that the later routers route every other net around them. A window is open to every net routed with it, so a net whose guides cross the window of another net's pin, on a cell that it does not connect, is routed in an earlier pass, with that window closed: ``htree_level_1``, which runs along the spine over the column nodes 1 and 2, goes before the nets of those nodes' pins. Each pass keeps the nets already routed, and its routes must meet the layer rule below before they are fixed. Each pass runs in an OpenROAD process of its own, from the database that the pass before it wrote, since the detailed router reads a block's obstructions only at its first run in a process; the stage then copies the routed wires back by name and checks them again. The wires end on the pins of the cells as they then stand, so every placed cell on these nets, such as the delay buffers ahead of the column nodes, is set firm: the later stages' legalization would otherwise return a mirrored cell to its row's orientation, off the end of its net's wire. The last net before each lane's pin, from the tap buffer or from the delay chain behind it to the lane's M5 pin 2 um away across the lane's halo, is a leaf net to the global router, which put it on M2 to M5. It gets guides of its own on M6 and M7 along the line between its pins, with a via stack at each pin, and the same fence. The tree's nets and these hops are held to M6 and M7 outside the via stacks at their pins (``runs/htree_layers.rst``).
 

@@ -16,6 +16,30 @@ set flavour [lindex $vt_flavours 0]
 source flow/cts_$design.tcl
 global_connect
 
+# the tree builder gives each tree's root net a rule of its own (CTS_NDR_*) with twice the layer's
+# spacing on every layer. below the clock layers such a net has only the via stacks down to its pins,
+# which the router leaves closer than that to the M1 and M2 rails: read again from the routed database,
+# they count as violations that the router cannot mend, so that no later detailed_route on it (the ECO's)
+# ends clean. the rules keep twice the spacing on the clock layers, and the layer's own below them.
+set clock_level [[[ord::get_db_tech] findLayer $min_clock_layer] getRoutingLevel]
+set root_rules 0
+foreach rule [$block getNonDefaultRules] {
+  if {![string match CTS_NDR_* [$rule getName]]} {
+    continue
+  }
+  incr root_rules
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $clock_level} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+puts "tree root rules: $root_rules, at the layers' own spacing below $min_clock_layer"
+
 # timing with the tree
 # the wires are estimated before the SDC is read, since its port budgets count from the register nearest
 # the mean clock arrival
