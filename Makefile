@@ -274,7 +274,7 @@ pictures: $(BUILD)/dmp_lane/$(PICTURE_STAGE).odb $(BUILD)/dmp_top/$(PICTURE_STAG
 OWN_THREADS := -threads 2
 STA ?= sta -no_init -no_splash $(OWN_THREADS) -exit
 
-.PHONY: check-targets-lane check-targets-top check-targets-case check-targets-hold-case check-htree-layers check-htree-layers-case flat-timing flat-timing-case flat-timing-eq-case port-budgets scan-shift-lane scan-shift-top scan-shift-case own-checks
+.PHONY: eco-reroute-case check-targets-lane check-targets-top check-targets-case check-targets-hold-case check-htree-layers check-htree-layers-case flat-timing flat-timing-case flat-timing-eq-case port-budgets scan-shift-lane scan-shift-top scan-shift-case own-checks
 
 check-targets-lane:
 	LEVEL=dmp_lane DB=$(BUILD)/dmp_lane/6_final.odb $(OPENROAD) $(OWN_THREADS) scripts/check_targets.tcl
@@ -320,6 +320,28 @@ check-htree-layers-case:
 	  grep -E "FAIL (htree_tap_net|tap_delay_net)_u_lane0" $(BUILD)/htree_layers_case_hop.log || { tail -5 $(BUILD)/htree_layers_case_hop.log; exit 1; }; \
 	fi
 
+# the ECO's reroute on the lane's routed and filled database: with the ECO's slew limit lowered to 280 ps
+# (tests/cases/eco_slew_limit_low.tcl), flow/eco.tcl resizes drivers and flow/eco_apply.tcl must route
+# their nets again and write the database with no violation left
+ECO_CASE := $(BUILD)/eco_reroute_case
+eco-reroute-case:
+	@test -f $(BUILD)/dmp_lane/6_3_fill.odb || { echo "$(BUILD)/dmp_lane/6_3_fill.odb is missing"; exit 1; }
+	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)/logs $(ECO_CASE)/reports
+	@cp $(BUILD)/dmp_lane/6_3_fill.odb $(ECO_CASE)/
+	@for step in eco eco_apply; do \
+	  SETTINGS=tests/cases/eco_slew_limit_low.tcl BUILD_DIR=$(ECO_CASE) THREADS=$(THREADS) \
+	    $(OPENROAD) flow/$$step.tcl > $(ECO_CASE)/logs/6_4_$$step.log 2>&1 \
+	    || { echo "FAIL eco-reroute-case: flow/$$step.tcl stopped"; grep -m 3 ERROR $(ECO_CASE)/logs/6_4_$$step.log; exit 1; }; \
+	done
+	@grep "resized from" $(ECO_CASE)/reports/6_4_eco.txt || true
+	@cat $(ECO_CASE)/reports/6_4_eco_route.txt 2>/dev/null || true
+	@grep -q "^cells resized for slew: [1-9]" $(ECO_CASE)/reports/6_4_eco_route.txt 2>/dev/null \
+	  || { echo "FAIL eco-reroute-case: the case resized no cell, so the reroute was not driven"; exit 1; }
+	@grep -q "^violations after routing: 0$$" $(ECO_CASE)/reports/6_4_eco_route.txt \
+	  || { echo "FAIL eco-reroute-case: violations left after the ECO's route"; exit 1; }
+	@test -f $(ECO_CASE)/6_4_eco.odb || { echo "FAIL eco-reroute-case: no 6_4_eco.odb"; exit 1; }
+	@echo "PASS eco-reroute-case"
+
 flat-timing:
 	status=0; for mode in func shift; do for corner in SS FF; do MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; done; done; exit $$status
 
@@ -362,7 +384,7 @@ scan-shift-case:
 
 own-checks: xcheck check-targets-lane check-targets-case check-targets-hold-case scan-shift-lane scan-shift-case \
   check-floorplan-top check-floorplan-top-case check-targets-top flat-timing-case scan-shift-top check-htree-layers \
-  check-htree-layers-case flat-timing-eq-case port-budgets port-budgets-case views-case views-sdc-case
+  check-htree-layers-case flat-timing-eq-case port-budgets port-budgets-case views-case views-sdc-case eco-reroute-case
 
 # hand-off views of both levels, in one folder, from the routed databases as they stand in $(BUILD). these
 # rules never rebuild a level, and a missing input fails them.

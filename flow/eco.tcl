@@ -146,14 +146,13 @@ proc swap_one_a_path {path_candidates order pick broken label} {
   return $changed
 }
 
-# slew: the driver of each pin over the ECO's own limit, a little under Liberty's, goes one flavour
-# faster. the limit is set in this session only.
-set_max_transition $eco_max_slew_ps [current_design]
-for {set round 0} {$round < 3} {incr round} {
+# each pin over the session's slew limit, as {pin slew driver}, the driver being the instance that
+# drives the pin's net, or "" for a port
+proc slew_violations {} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set report [utl::redirectStringEnd]
-  set swapped 0
+  set found {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> pin_name limit slew slack]} {
       continue
@@ -164,6 +163,18 @@ for {set round 0} {$round < 3} {incr round} {
         set driver [[sta::sta_to_db_pin $other] getInst]
       }
     }
+    lappend found [list $pin_name $slew $driver]
+  }
+  return $found
+}
+
+# slew: the driver of each pin over the ECO's own limit, a little under Liberty's, goes one flavour
+# faster. the limit is set in this session only.
+set_max_transition $eco_max_slew_ps [current_design]
+for {set round 0} {$round < 3} {incr round} {
+  set swapped 0
+  foreach violation [slew_violations] {
+    lassign $violation pin_name slew driver
     if {$driver eq ""} {
       continue
     }
@@ -212,19 +223,8 @@ proc larger_masters {inst} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict values $larger]]] {lindex $entry 2}]
 }
 set resized {}
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set report [utl::redirectStringEnd]
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> pin_name limit slew slack]} {
-    continue
-  }
-  set driver ""
-  foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
-    if {[get_property $other direction] eq "output"} {
-      set driver [[sta::sta_to_db_pin $other] getInst]
-    }
-  }
+foreach violation [slew_violations] {
+  lassign $violation pin_name slew driver
   # fixed cells keep their outlines
   if {$driver eq "" || [$driver getPlacementStatus] ne "PLACED" || [dict exists $resized [$driver getName]]} {
     continue

@@ -4,22 +4,89 @@ read_db $out/6_3_fill.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# each {instance master} pair's instance takes that master
+proc swap_masters {pairs} {
+  global block db
+  foreach {name master_name} $pairs {
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "no instance $name or master $master_name to swap"
+    }
+    $inst swapMaster $master
+  }
+}
+
 # the swaps that flow/eco.tcl chose, on the filled database as routed
 source $out/6_4_eco_swaps.tcl
-foreach {name master_name} $swaps {
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "no instance $name or master $master_name for the swap"
-  }
-  $inst swapMaster $master
-}
+swap_masters $swaps
 puts "applied [expr {[llength $swaps] / 2}] swaps"
+
+# the nets whose routed wire has a segment on M1 or M2, or a via to either, within reach of one of the
+# boxes (each {xmin ymin xmax ymax} in dbu). fixed wires are left out, since no router moves them.
+proc nets_over {boxes reach} {
+  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+  set vias [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+  set grown [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+  }]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getWireType] eq "FIXED"} {
+      continue
+    }
+    $decoder begin $wire
+    set level 0
+    set last ""
+    set hit 0
+    while {!$hit && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      set piece ""
+      if {$opcode in $paths} {
+        set level [[$decoder getLayer] getRoutingLevel]
+        set last ""
+      } elseif {$opcode in $points} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$level <= 2} {
+          set piece [expr {$last eq "" ? [concat $point $point] : [concat $last $point]}]
+        }
+        set last $point
+      } elseif {$opcode in $vias && $last ne ""} {
+        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        if {min($bottom, $top) <= 2} {
+          set piece [concat $last $last]
+        }
+        set level [expr {$level == $bottom ? $top : $bottom}]
+      }
+      if {$piece ne ""} {
+        lassign $piece ax ay bx by
+        foreach box $grown {
+          lassign $box x0 y0 x1 y1
+          if {min($ax, $bx) <= $x1 && max($ax, $bx) >= $x0 && min($ay, $by) <= $y1 && max($ay, $by) >= $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
 
 # cells resized for slew, and delay cells
 # each delay cell goes in front of its endpoint pin, in the order that flow/eco.tcl chose them, so that
 # a second cell for one pin goes between the first and the pin. only the resized and the new cells move
-# into legal places, and only the nets on their pins are routed again, with every other wire in place.
+# into legal places. the nets on their pins are routed again, and so is every net whose wire on M1 or M2
+# passes over one of them where it now stands, since such a wire meets the cell's pins; every other wire
+# stays in place.
 if {![info exists resizes]} {
   set resizes {}
 }
@@ -31,14 +98,9 @@ if {[info exists holds] && [llength $holds] || [llength $resizes]} {
     dict set before [$inst getName] 1
   }
   global_route -start_incremental
+  swap_masters $resizes
   set moved {}
   foreach {name master_name} $resizes {
-    set inst [$block findInst $name]
-    set master [$db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "no instance $name or master $master_name to resize"
-    }
-    $inst swapMaster $master
     dict set moved $name 1
   }
   set index 0
@@ -75,6 +137,18 @@ if {[info exists holds] && [llength $holds] || [llength $resizes]} {
       }
     }
   }
+  set crossed 0
+  set boxes [lmap inst $new_insts {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  foreach net [nets_over $boxes [[[ord::get_db_tech] findLayer M2] getPitch]] {
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr crossed
+    }
+  }
+  puts "nets over the changed cells routed again: $crossed"
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -87,7 +161,7 @@ if {[info exists holds] && [llength $holds] || [llength $resizes]} {
   set file [open $out/reports/6_4_eco_route.txt w]
   puts $file "cells resized for slew: [dict size $moved]"
   puts $file "delay cells: [expr {[llength $new_insts] - [dict size $moved]}]"
-  puts $file "nets routed again: [dict size $touched]"
+  puts $file "nets routed again: [dict size $touched], of which $crossed pass over the changed cells"
   puts $file "violations after routing: [drt::detailed_route_num_drvs]"
   puts $file "repair rounds: $round"
   close $file
