@@ -245,8 +245,13 @@ These came out of a rebuild of release 1.0 on a second machine and a reading of 
    * - F19
      - The tree stage's fence below M6 left a window about every pin of the clock path, for any net, and its own check of the routed tree passed pieces up to 1 um. On ``build26`` ``htree_level_1`` dropped to M5 for 0.13 um inside the window of ``htree_column_1/A``, and the routed-layer check failed on it.
      - minor
-     - The tree stage routes the clock path in passes: a net whose guides cross another net's pin window, on a cell that it does not connect, is routed in an earlier pass with that window closed, and each pass runs in an OpenROAD process of its own, since the detailed router reads a block's obstructions only at its first run in a process. Each pass, and the stage's copy of the routed wires, must meet the routed-layer check's rule (``flow/htree_stack.tcl``, which both use). On ``build27`` the tree stage routed in three passes and the check passes on its ``5_2_cts.odb`` (17 of 17 nets), but it fails on that build's ``6_final.odb`` on ``htree_level_3_0``: 0.45 um of M5 from (57.85, 171.28) to (57.85, 171.73) um, which the tree stage's database does not have. Which later stage changed that fixed wire was not read. Open.
-     - ``make check-htree-layers`` on ``build27`` (``runs/build27.rst``)
+     - The tree stage routes the clock path in passes: a net whose guides cross another net's pin window, on a cell that it does not connect, is routed in an earlier pass with that window closed, and each pass runs in an OpenROAD process of its own, since the detailed router reads a block's obstructions only at its first run in a process. Each pass, and the stage's copy of the routed wires, must meet the routed-layer check's rule (``flow/htree_stack.tcl``, which both use). The placed cells on the clock path's nets are then set firm, since a later legalization that returns a mirrored cell to its row's orientation leaves it off the end of the fixed wire (``htree_level_3_0`` on ``build27``). On ``build28`` the check passes on ``6_final.odb``, 17 of 17 nets. Closed.
+     - ``make check-htree-layers`` on ``build28`` (``runs/build28.rst``)
+   * - F20
+     - The top's sign-off of ``build28`` failed one slew: ``wire12372/A`` at 0.3397 ns at SS against 0.32 ns, behind ``place10083``, a BUFx3 about 175 um away, which the ECO stage could only swap to a faster flavour. Resizing it means routing the routed database again, and that route did not end at either level: it read the tree builder's root nets as too close to the M1 and M2 rails, and ripped up nets whose pins it had no access point for (DRT-1231).
+     - serious
+     - The ECO stage resizes a buffer or inverter that its threshold swaps leave over the limit. The tree stage keeps the tree builder's double spacing on the root nets to the clock layers, and the ECO routes again every net whose M1 or M2 wire passes over a changed cell. On ``build29-lane`` the lane's routed database, loaded again, reads 0 violations, and the case routes seven resized drivers (``runs/build29.rst``). Open: no top has run the mend to sign-off.
+     - ``make eco-reroute-case`` (fails on the flow of ``ad7b616``); the clean ``make signoff`` of main
 
 Faults found at the ports
 -------------------------

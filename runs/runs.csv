@@ -66,3 +66,6 @@ build25-lane,dmp_lane,rtl (c95ce3a),"6_final from an empty build at 12 threads, 
 build25,dmp_top,rtl (c95ce3a; f9ed9b1 from the top's tree stage),"6_final at 12 threads on build25-lane: gpl finished at iteration 375 (overflow 0.0997); tree stage stopped once on a ring delay buffer without a free spot, then ran with f9ed9b1; capture registers 11.3 ps before the mean at SS (4 buffers); global route no overflow, setup +10.1 ps, hold +4.9 ps, hold buffers 8.2%; detailed route 7 iterations to 0 in 1 h 41 min; taps 3.0/2.7 ps, no trim swap; flow final +3.1/+4.6 ps; flat func setup +5.2 ps at SS, hold +4.0 ps at FF, equalizer +16.9/+8.6 ps; routed-layer check PASS on 17 nets; signoff PASS with the lock compared and --record at 3fab023 (29 passed), setup +5.2 ps, hold +4.6 ps, IR 1.87%; port budgets miss outside setup at u_lane7/scan_out[1] in func at SS (-35.0 ps)",3.1,0,4.6,0,0,7831.3,,7.9,build25.rst
 build26,dmp_top,rtl (c95ce3a; flow f47b983),"6_final at 12 threads from build25's placement (its lane rerun from the scan stage, byte-identical): both clk chains split at the median height and started at u_lane7's scan outputs; tree stage -16.7 ps (estimate); global route no overflow, setup +10.3 ps, hold +4.8 ps, hold buffers 8.3%; detailed route 7 iterations to 0 in 1 h 27 min; taps 2.5/2.1 ps, no trim swap; flow final +3.5/+1.9 ps; signoff PASS with the lock compared and --record at 63d7461 (29 passed), setup +9.1 ps, hold +3.9 ps, IR 1.87%; flat func +9.1/+3.9 ps, equalizer +16.9/+5.1 ps; port budgets all met (lanes' scan_out outside +174.8 ps in func at SS); routed-layer check FAIL on htree_level_1 (0.13 um of M5)",3.5,0,1.9,0,0,7832.4,,7.9,build26.rst
 build27,dmp_top,rtl (c95ce3a; flow b63573c),"6_final at 12 threads from an empty build (make signoff of 2214036 stopped at the top's tree stage, then make lane top at b63573c reran the top from its tree stage): gpl iteration 375; clock path routed in 3 passes, each in its own process, 0 violations; routed-layer check PASS on 5_2_cts.odb; global route no overflow, setup +9.5 ps, hold +4.2 ps, hold buffers 8.3%; detailed route 7 iterations to 0 in 1 h 40 min; taps 5.4/4.6 ps, 27 swaps, no trim swap; flow final +3.0/+3.3 ps; signoff PASS at both levels with the lock compared and --record (lane 28, top 29 passed); routed-layer check FAIL on 6_final.odb, htree_level_3_0 0.45 um of M5",3.0,0,3.3,0,0,,,7.9,build27.rst
+build28,dmp_top,rtl (c95ce3a; flow 4ecd6c8),"6_final at 12 threads, the top rerun from its tree stage in build27's folder: 2 placed cells on the clock path's nets set firm; global route no overflow, setup +9.6 ps, hold +4.2 ps, hold buffers 8.3%; detailed route 7 iterations to 0 in 1 h 54 min; taps 6.9/5.9 ps, 24 swaps; flow final +3.0/+3.4 ps; signoff lane PASS (28 passed); top FAIL in its electrical group, wire12372/A 0.3397 ns at SS (at most 0.32); own checks all passed, routed-layer check PASS on 17 nets",3.0,0,3.4,0,0,,,7.9,build28.rst
+build29,dmp_lane,rtl (c95ce3a; flow ad7b616),"6_final at 12 threads from an empty build: detailed route 9 iterations to 0; ECO 3 threshold swaps, no resize; its 6_2_route.odb routed again with nothing changed read 160 violations at 50% of the first iteration; make eco-reroute-case FAIL, DRT-1231 in the third iteration",,,,0,0,,,,build29.rst
+build29-lane,dmp_lane,rtl (c95ce3a; flow of main with the root rules below M4 at the layers' spacing),"6_3_fill at 12 threads, rerun from build29's scan stage: global route unchanged; detailed route 8 iterations to 0 in 43 min; its 6_3_fill.odb routed again with nothing changed read 0 violations; make eco-reroute-case PASS, 7 drivers resized and 51 nets routed again to 0 violations (534/14/8/1/1/0), 21 min at 12 threads",,,,0,0,,,,build29.rst

@@ -21,13 +21,17 @@ Main mends six faults of the RTL at the ports, each with a bench run that fails 
 
 The interface and specification were corrected on ten points, and the hold-buffer check counts the ECO's delay cells (design review F17). Since release 1.0 main also has every scan pin on the south edge, the flow's own mirroring in place of `optimize_mirroring`, a brake on the top's global placement, the equalizer's capture registers on a tree of their own, the H-tree fixed on M6 and M7 with the hops into the lanes' pins on guides of their own, a global route fallback, hold figures for the lanes' output groups, resolved hand-off SDCs and shift views, the supply feed stated as the chip's requirement, and the conditions behind the case constants (`runs/build22.rst`, `runs/build24.rst` and the records they name).
 
-`build26` (`runs/build26.rst`) is the build of main: the RTL of `c95ce3a` and the flow of `f47b983`, whose scan stage starts both of the top's `clk` chains next to `u_lane7`'s scan outputs. It ran `make lane top THREADS=12` on a clean clone of `f47b983`, with `build/` holding a copy of `build25`'s levels (`runs/build25.rst`), so the lane's stages from the scan stage on reran and gave byte-identical databases and views, and the top reran from its scan stage on `build25`'s placement. Sign-off, the own checks and the views ran on the same checkout at `63d7461`, which adds the bench's check of the test controls and changes no input of the flow. Later commits change records and documents only. Its figures are in the table's last column. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them),. Flat timing and the port budgets of every group passed, and so did every own check but one: the routed-layer check of the clock path finds 0.13 um of M5 on `htree_level_1` (below). It is not a release run: the clean `make signoff` of one commit, at one thread count from the start, is still to be made.
+`build26` (`runs/build26.rst`): the RTL of `c95ce3a` and the flow of `f47b983`, built with `make lane top THREADS=12` on a clean clone of `f47b983` from a copy of `build25`'s levels, and signed off, checked and viewed at `63d7461`, which changes no input of the flow. It is the last build whose sign-off passed at both levels, and the table's last column holds its figures. `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28 passed, top 29 passed, DRC on the deck's 314 sampled windows of 1,568 and LVS among them). Flat timing and the port budgets of every group passed, and so did every own check but the routed-layer check of the clock path (0.13 um of M5 on `htree_level_1`, design review F19). It is not a release run.
 
-`build27` (`runs/build27.rst`) ran the flow of `b63573c` at 12 threads from an empty build: `signoff` with the lock compared and `--record` gave SIGNOFF PASS at both levels (lane 28, top 29 passed; `runs/signoff.csv` holds the top's figures), flow final setup +3.0 ps at SS and hold +3.3 ps at FF, tap spread 5.4 ps at SS before trim. Its own checks did not all pass (below), so the table's figures stay `build26`'s.
+`build27` (`runs/build27.rst`, flow of `b63573c`, from an empty build at 12 threads): SIGNOFF PASS at both levels, but the routed-layer check failed on its `6_final.odb` on `htree_level_3_0`.
 
-![routed top level of build26](doc/images/dmp_top_build26.png)
+`build28` (`runs/build28.rst`) is the last layout that finished: the flow of `4ecd6c8`, the top rerun from its tree stage in `build27`'s build folder. `signoff` gave SIGNOFF PASS for the lane (28 passed); the top's sign-off failed its electrical group on one pin, `wire12372/A` at 0.3397 ns at SS against 0.32 ns (design review F20). `make own-checks` passed every check, the routed-layer check among them (17 of 17 nets on `6_final.odb`, design review F19 closed); its views were not finished. The picture below is its top.
 
-The routed top of `build26`: the eight lanes in two rows about the spine, the top's cells in grey, the H-tree in red from the root at the south edge up the middle channel to the eight lane taps, and the pins in red on the west (equalizer), east (codeword) and south (clocks, resets, ring and scan) edges. Made with `scripts/layout_picture.py` from `6_final.odb`, with pins shown.
+Main, past `build28`, mends F20 in three parts, none of which has yet run on a finished layout: the ECO stage resizes a buffer or inverter that a threshold swap leaves over the slew limit (`ad7b616`); the tree stage keeps the tree builder's double spacing on root nets to the clock layers, so that a routed database loaded again reads clean; and the ECO routes again every net whose M1 or M2 wire passes over a changed cell. `build29` (`runs/build29.rst`) tested the last two on the lane: `make eco-reroute-case`, which resizes seven drivers of the lane's routed database, failed on the flow of `ad7b616` with DRT-1231, and passed on `build29-lane` with main's flow: 51 nets routed again to no violation in six iterations, 21 minutes at 12 threads. Its top was stopped in its tree stage to free the cores, so no top has run the mend. The clean `make signoff` of main is open, and with it the top's slew.
+
+![routed top level of build28](doc/images/dmp_top_build28.png)
+
+The routed top of `build28` (commit `4ecd6c8`): the eight lanes in two rows about the spine, the top's cells in grey, the H-tree in red from the root at the south edge up the middle channel to the eight lane taps, and the pins in red on the west (equalizer), east (codeword) and south (clocks, resets, ring and scan) edges. Made with `scripts/layout_picture.py` from `6_final.odb`, with pins shown.
 
 | target | specification | release 1.0 | `build26` | source |
 |---|---|---|---|---|
@@ -66,7 +70,10 @@ Open:
 - a customary flip-chip pitch of 100 um or more misses the top's 2%, and no M8 or M9 change closes it (`runs/top_ir_feed.rst`);
 - the lane's SRAM clock wire rule (`flow/cts_dmp_lane.tcl`) is given in the form that `create_ndr` refuses, so it is not applied;
 - hold at FF keeps 3.9 ps at the top and over both levels on `build26`, and the lanes' `scan_out` keep 7.1 ps beyond their hold figure outside;
-- the routed-layer check of the clock path still fails (design review F19). The tree stage now routes the clock path in passes, each in an OpenROAD process of its own, so that no net is routed with another net's pin window open, and holds each pass to the check's rule. On `build27` (`runs/build27.rst`, flow of `b63573c`) the check passes on the tree stage's database, 17 of 17 nets, but fails on `6_final.odb` on `htree_level_3_0`: 0.45 um of M5 at (57.85, 171.28) um, which a later stage put on that fixed wire; which stage was not read. `make signoff` on main therefore still ends with the own checks failed. `build27`'s other own-check errors (`handoff_sdc_check` on `dmp_lane func SS`, `flat_link_func_SS`) were not read to tell case targets from checks of the build, and its views were not built.
+- the top's slew on `build28`, `wire12372/A` at 0.3397 ns at SS against 0.32 ns (design review F20): mended in the flow, not yet shown on a layout;
+- the ECO's resize takes buffers and inverters only: a gate of another kind that drives a pin over the limit keeps its size;
+- the global route stage's legalization returns every mirrored cell to its row's orientation (`runs/build28.rst`);
+- a clean `make signoff` of main at its defaults takes longer than `build28`'s flow and checks: the ECO's route of a resize works over the whole top for at least one iteration, and `own-checks` routes the lane's ECO case.
 
 `make ci` runs the model self-test, the case check, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its floorplan check and its bad case, and `signoff run --early` at both levels.
 
@@ -89,7 +96,7 @@ This is what `.ci/run` calls. It needs the installed tools of this machine: `sig
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench of `dmp_top` and the SRAM simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/cases/` | generated test cases and the floorplan check's deliberately wrong input |
+| `tests/cases/` | generated test cases, and the inputs of the own checks' cases, such as the floorplan check's deliberately wrong input and the ECO reroute case's lowered slew limit |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings by level |
 | `scripts/` | own checks (floorplan, targets, flat timing, scan shift), analysis scripts (port slack, exception endpoints, timing correlation), the hand-off view scripts and the layout picture |
